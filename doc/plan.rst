@@ -1,0 +1,353 @@
+SHRX implementation plan
+========================
+
+The SHRX slice is built as one flat ASAP7 block, ``shrx``, with no hardened
+partition. It holds about 50,000 standard cells as placed (estimate) and sixteen
+``fakeregfile_128x64`` macros. Each of the four rings holds 512 words of 64 bits,
+which is four macros of 128 words, so the sixteen macros follow from the ring
+depth. The data path runs west to east, from the converters on the west edge to
+the FEC on the east edge. This plan sets the floorplan, the clocks, the power
+grid and the flow settings that follow from them. The function is defined in the
+*SHRX receiver slice specification* and the ports in the *SHRX interface notes*.
+
+Figures marked as estimates rest on the unit sizes below, on the abstract macro
+model, which has one timing view for every corner, or on the figures of the *SHRX
+design review*. Measured figures will come from the run records in ``runs/``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area, on the
+routed database, without fill and tap cells. Cell area grows by 8 to 24% from
+synthesis to routing (estimate), so we size the outline from the routed cell area
+and fix it from the first run through CTS and hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Value
+     - Basis
+   * - Routed standard-cell area, about 50,000 cells at about 0.17 um2 each
+     - 8,500 um2
+     - estimate
+   * - Macros, 16 x 8.36 um x 33.60 um
+     - 4,494 um2
+     - kit LEF
+   * - Core at 53%, (8,500 + 4,494) / 0.53
+     - 24,518 um2
+     - estimate
+   * - Width at 3:2, sqrt(1.5 x 24,518)
+     - 191.8 um
+     - estimate
+   * - Height, 191.8 / 1.5
+     - 127.9 um
+     - estimate
+
+We round the core to 3,556 sites of 0.054 um and 474 rows of 0.270 um, which
+gives 192.02 um by 127.98 um and 24,575 um2. The utilization is then
+12,994 / 24,575 = 52.9%. A change of 500 um2 in the routed cell area moves the
+utilization by 2.0 points, so the outline is derived again with the same formula
+once the first routed area is known.
+
+Macro rows
+~~~~~~~~~~
+
+The tone rings take a row of eight macros along the north edge and the data rings
+a row of eight along the south edge, both in the western two thirds and flush
+with the core edge. The macros stand upright, 8.36 um wide and 33.60 um tall, with
+every signal pin on M4 along one long side. They sit in back-to-back pairs, so
+that each pin channel between two pairs serves two facing pin sides.
+
+* South row orientations are R0 (pins west) and MY (pins east). North row
+  orientations are MX (pins west) and R180 (pins east).
+* Each ring takes two adjacent pairs, X then Y from the west in the south row and
+  A then B in the north row.
+* The write-mask pins are tied high.
+
+A row is four pairs of 2 x 8.36 = 16.72 um and five pin channels of about 10 um
+(one at each end and three between pairs), so 4 x 16.72 + 5 x 10 = 116.9 um
+against the 128.0 um of the western two thirds. That leaves about 11 um at the
+east end of each row. Between the rows the central band is
+127.98 - 2 x 33.60 = 60.8 um tall, or about 57 um inside 2 um macro halos.
+
+Each macro has 146 timed signal pins (two 7-bit addresses, 64 write data, 64
+read data, two enables and two clocks). A channel between two facing macros
+therefore carries about 292 nets. A 10 um channel holds about 277 vertical M3
+tracks and 208 vertical M5 tracks, so those nets use about 60% of them before
+the M5 power straps (estimate). The macros block M1 to M4 only, so M5 to M7 route
+over them.
+
+The read data of a ring goes to one read register at the ring's centre, at the
+edge of the central band. A ring spans two pairs and the channel between them,
+about 43 um, so the farthest read pin lies about 22 um across and 34 um along the
+macro from the register. That is about 56 um, inside the 60 um route that the
+read cycle allows beside the macro read (218 ps in the abstract model, estimate)
+and the bank mux.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Unit
+     - Cells (estimate)
+     - Place
+   * - ``input_stage``
+     - 1,000
+     - west edge
+   * - ``ring_buffer`` x4
+     - 3,700
+     - beside the macro rows, read registers at each ring's centre
+   * - ``tone_condition``
+     - 1,500
+     - central band
+   * - ``lo_loop``
+     - 6,500
+     - central band, tone side
+   * - ``mixer``
+     - 8,500
+     - central band, data side
+   * - ``mimo_filter``
+     - 13,000
+     - east third, output registers against the east edge
+   * - ``mimo_update``
+     - 6,000 (3,000 a sample)
+     - east third
+   * - ``config_ring`` and the dsp copy of the settings
+     - 1,500
+     - north edge east of the tone row, beside the ring and scan pins
+   * - ``clock_control`` x2, gates, reset synchronizers
+     - 300
+     - at each domain's sink centroid
+   * - total at ``UPDATE_SAMPLES`` = 2
+     - 42,000
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - Area for cells
+     - Cell area (estimate)
+     - Density (estimate)
+   * - Western two thirds, less macros and channels
+     - 16,384 - 4,494 - 3,360 = 8,530 um2
+     - 4,650 um2 (55% of the unit estimates)
+     - 55%
+   * - East third, 64 um x 128 um
+     - 8,192 um2
+     - 3,850 um2 (45%)
+     - 47%
+
+The split assumes that cell area follows the unit cell counts above. If
+the central band runs denser than the east third once measured, the Y half of
+the mixer moves east first.
+
+Pins
+~~~~
+
+Signal pins are on M4 on the west and east edges and on M5 on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Pins
+     - Count and length
+   * - west
+     - data inputs on the lower half, tone inputs on the upper half, both fast
+       clocks at the middle, ``dsp_rst_n`` and ``tone_rst_n``
+     - 262 pins on 128 um
+   * - east
+     - ``fec_valid``, ``fec_data``
+     - 97 pins on 128 um
+   * - north, east of the tone row
+     - ``cfg_clk``, ``cfg_rst_n``, ring ports, test ports
+     - 39 pins on 64 um
+
+The west edge is the busiest, at 262 pins on about 2,660 M4 tracks, or about 10%
+of them.
+
+Clocking
+--------
+
+Each fast clock has a controller at the centroid of its sinks, fed from its west
+pin by a buffered trunk. The controller is an AO22 select between the functional
+clock and ``scan_clk`` followed by one ICG per branch, six for ``dsp_clk`` and one
+for ``tone_clk``. The controller, the gates and the trunk use SLVT cells. The
+trunk is placed by our script, and CTS builds the trees below the gates, with the
+macros' clock pins on the same trees as the registers.
+
+Insertion delay is at most 350 ps from the clock pin through controller and gate
+to every sink, macro clock pins included, in func and capture and at every
+corner. SS is the worst corner, and we split the budget there as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Delay at SS (estimate)
+   * - trunk from the pin to the controller
+     - 40 ps
+   * - select (AO22)
+     - 50 ps
+   * - branch gate (ICG)
+     - 40 ps
+   * - tree from the gate to the sinks
+     - 220 ps
+   * - total
+     - 350 ps
+
+The dsp sinks spread over most of the core, with their centroid near the middle
+(estimate). From there the farthest sink is about 160 um away, against about
+255 um from a root at the west pin, which is what makes 220 ps enough for the
+tree (estimate). The tone sinks are the tone input registers on the upper west
+edge and the write side of the tone row, so the tone controller sits near the
+west end of the tone row.
+
+Skew within each fast domain is at most 80 ps over every sink, macro clock pins
+included. The gated branches differ widely in size, from the free branch with its
+input registers and ring sides to the MIMO branches in the east third. After CTS
+we measure each branch's latency and give the short branches delay buffers at
+their roots, just after their gates, to match the longest one. This is done ahead
+of timing repair, so repair works on balanced clocks.
+
+``cfg_clk`` reaches the cfg registers through a plain test mux to ``scan_clk``.
+In shift, ``scan_clk`` reaches every fast-domain register through the same
+select and gates as the functional clock.
+
+The port budgets count from the mean clock arrival at the port registers, so the
+block keeps the rest of each period after setup uncertainty (3% of the period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Internal share
+   * - data inputs
+     - 1,000 - 450 - 30 = 520 ps
+   * - tone inputs
+     - 1,000 - 500 - 30 = 470 ps
+   * - FEC outputs
+     - 1,000 - 450 - 30 = 520 ps
+   * - ring ports
+     - 5,000 - 2,000 - 150 = 2,850 ps
+
+The input registers therefore sit against the west edge and the output registers
+against the east edge, where the route to the pin is a few microns.
+
+Power grid
+----------
+
+* M1 and M2 rails along the standard-cell rows.
+* Straps on M5 and M6. The M5 pitch stays below the macro width of 8.36 um, so
+  that the M4 power pins of every macro meet at least one VDD and one VSS strap.
+* A mesh on M8 and M9, with the block's supply pins on M9. Signals stay on M1 to
+  M7, so M8 and M9 carry power only.
+
+Static IR drop is at most 2% per rail, with each macro counted at 1.5 mW, or
+24 mW for the sixteen. The standard-cell power comes from the activity of the
+sustained workload run. In a hierarchy the IR-drop limit is shared between the
+levels, because their drops add. The block is a single level, so the whole 2% is
+its own, counted from its M9 supply pins.
+
+Threshold voltages
+------------------
+
+* LVT first. Synthesis maps to LVT, flops and clock buffers included.
+* RVT for recovery, on paths with slack, to cut leakage for the idle ratio.
+* SLVT only on critical paths and on the controllers, gates and trunks, at most
+  28% of cells. That is about 14,000 cells at the planned count (estimate).
+
+The critical paths that we expect are the LO weight loop, the MIMO coefficient
+loop, the coefficient broadcast and the macro read into the mixer.
+
+Scan
+----
+
+Scan flops (SDFH cells of the kit) are swapped in by script after synthesis. There
+are eight chains: six in the dsp domain, one in the tone domain and one in the cfg
+domain. No chain crosses between clock domains, so no lockup latches are needed.
+Chain lengths are balanced within each domain.
+
+* ``scan_in[5:0]`` and ``scan_out[5:0]`` carry the dsp chains, bit 6 the tone
+  chain and bit 7 the cfg chain.
+* The controllers' own flops and the reset synchronizers are not scanned, and the
+  macros are outside the chains.
+* The cfg chain holds the register ring and its shadows, about 250 flops
+  (estimate). The tone chain holds the tone input register and pointers, about
+  160 flops (estimate). The dsp chains are far longer and set the shift time, at
+  10 ns per bit of the longest chain.
+
+The kit's don't-use list covers the SDF and ICG cells. We lift it for the scan
+swap and for the ``clock_gate`` wrapper only.
+
+Hold
+----
+
+Hold is closed at SS and FF in every mode, with 10 ps of uncertainty. The HB delay
+cells (``HB1xp67`` to ``HB4xp67``) stay on the don't-use list for synthesis and
+setup repair and are freed for hold repair only.
+
+Every macro input needs about 30 ps of padding at FF. The abstract model asks for
+50 ps of hold at every input (estimate, one view for every corner). With the
+10 ps of uncertainty, and about 30 ps of clock-to-Q from a launching LVT flop at
+FF with a light load (kit Liberty), that leaves 50 + 10 - 30 = 30 ps. There are 80
+timed inputs per macro, 1,280 in all, which take two to five delay cells each, or
+about 2,600 to 6,400 (estimate). Shift hold adds about
+2,200 more (estimate), mostly where a chain passes between branches whose clocks
+arrive up to the skew limit apart. We stitch each chain in placement order within
+a branch where we can.
+
+Sizing parameter
+----------------
+
+``UPDATE_SAMPLES`` (1 to 4, planned 2) is the number of samples per word that
+feed the MIMO update. It moves the cell count most, at about 3,000 cells per
+sample (estimate), and tracking speed follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``UPDATE_SAMPLES``
+     - Logic cells (estimate)
+     - Placed cells (estimate)
+   * - 1
+     - 39,000
+     - 44,000 to 48,000
+   * - 2
+     - 42,000
+     - 47,000 to 51,000
+   * - 3
+     - 45,000
+     - 50,000 to 54,000
+   * - 4
+     - 48,000
+     - 53,000 to 57,000
+
+Scan, the clock trees and hold repair add the 5,000 to 9,000 cells between the two
+columns (estimate). At about 0.17 um2 a cell, one step of the parameter moves the
+routed area by about 510 um2, or 2.1 points of utilization on a fixed outline, so
+we choose the parameter before fixing the outline.
+
+We set the parameter from measured cell counts. The first synthesis gives the
+logic count, the first run through CTS and hold repair gives the growth to
+placement, and we take the value that comes nearest 50,000 placed cells. The
+count is checked again after the first CTS run. The measured figures will come
+from ``runs/``.
+
+The MIMO step limit in the specification (section Step sizes) scales with
+``UPDATE_SAMPLES``, so each doubling of the parameter needs ``mimo_shift`` one
+step higher to keep the same margin.

@@ -1,0 +1,598 @@
+SHRX receiver slice specification
+=================================
+
+The SHRX slice is one flat ASAP7 block that recovers four real tributaries from a
+self-homodyne coherent receiver. It takes an X/Y data stream and two
+polarization-diverse copies of the transmitted tone, aligns them in four SRAM ring
+buffers, conditions the tone, combines the two tone copies into one local
+oscillator (LO) estimate per word, mixes both data tributaries down with that LO
+and separates the polarizations with an adaptive 4x4 real MIMO. It runs at
+1.0 GHz and moves one 128-bit word per cycle without backpressure.
+
+This document is the specification that the RTL, the reference model and the
+testbench follow. The port-level behaviour is also collected in the SHRX interface
+notes. Where the architecture plan and this document differ, this document is the
+one that was built.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``dsp_clk``
+     - 1.000 ns
+     - data input, every ring read side, the whole datapath, the FEC output
+   * - ``tone_clk``
+     - 1.000 ns
+     - tone input and the write side of the tone rings
+   * - ``cfg_clk``
+     - 5.000 ns
+     - register ring and its shadow registers
+   * - ``scan_clk``
+     - 10.000 ns
+     - every scan chain in shift, and the cfg domain in both test modes
+
+``tone_clk`` shares the reference of ``dsp_clk`` but has an unknown phase, so the
+two are treated as asynchronous. ``cfg_clk`` is asynchronous to both.
+
+Each fast domain has a clock controller (``clock_control``) at its root, described
+under Test modes. In functional mode the controller passes its clock to one gate
+per branch. The dsp domain has six branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Contents
+     - Gated when idle
+   * - free
+     - data input registers, both sides of the data rings, the read side of the
+       tone rings, pointers, read registers, idle logic, the dsp copy of the
+       register ring
+     - never
+   * - tone
+     - ``tone_condition``
+     - yes
+   * - lo
+     - ``lo_loop``
+     - yes
+   * - mixer
+     - ``mixer``
+     - yes
+   * - filter
+     - ``mimo_filter`` with the output registers
+     - yes
+   * - update
+     - ``mimo_update``
+     - yes
+
+The tone domain has one branch, which is never gated.
+
+Word formats
+------------
+
+A word carries four complex samples per tributary. Sample ``k`` (0 to 3) of a
+tributary sits at bits ``[16k+15:16k]`` of its 64-bit half, with I in the low byte
+and Q in the high byte, both two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits ``[63:0]``
+     - Bits ``[127:64]``
+   * - ``data_in``
+     - tributary X
+     - tributary Y
+   * - ``tone_in``
+     - tone copy A
+     - tone copy B
+
+``fec_data`` carries 16 soft values of 6 bits. Output tributary ``t`` (0 = XI,
+1 = XQ, 2 = YI, 3 = YQ), sample ``k`` sits at ``[24t+6k+5:24t+6k]``, two's
+complement, in the range -31 to +31. ``fec_data`` is all zeros in every cycle in
+which ``fec_valid`` is low.
+
+Input clamp and marker words
+----------------------------
+
+Every input byte of value -128 is replaced by -127 in the input register. The ring
+entry of a cycle without a valid input (``data_valid`` or ``tone_valid`` low, or
+the domain in reset) is a marker word: in each 64-bit half, sample 0 I is -128 and
+every other byte is 0. A 64-bit half read from a ring is valid when its sample 0 I
+is not -128. The data word is valid when its X half is valid, and the tone word is
+valid when its A half is valid (the two halves are always written together).
+
+A word is used, for the output and for every adaptive loop, only when its data word
+and its tone word are both valid. This flag is called ``ok`` below and travels with
+the word through the pipeline.
+
+Rings and alignment
+-------------------
+
+Four rings hold the last 512 words of X, Y, tone A and tone B. Each ring is four
+``fakeregfile_128x64`` macros behind the ``ring_ram`` wrapper, banked by address
+bits ``[8:7]``. X and Y share one write pointer and one read address, as do A and
+B. Write pointers advance in every cycle of their clock, valid or not.
+
+Cycles are numbered per clock. Data word ``n`` is the word held by the data input
+register in dsp cycle ``n``. The ring read registers hold the aligned pair that the
+datapath takes in dsp cycle ``a``. Its data word is
+
+``data word index = a - 2 - Ld``
+
+where ``Ld`` is the data lookback (0 to 514). Its tone word is the word that the
+tone input register held ``Lt`` tone cycles before the tone cycle in progress at
+dsp edge ``a - 2``, where ``Lt`` is the tone lookback (3 to 511). With zero delay
+and the tone edges lagging the dsp edges by less than one period, the tone cycle in
+progress at dsp edge ``e`` is the one that began at the last tone edge before
+``e``.
+
+The read paths that realize these ages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookback
+     - Read
+   * - ``Ld = 0``
+     - bypass from the data input register through two registers
+   * - ``Ld`` 1 to 511
+     - ring read, address issued in cycle ``a - 2``
+   * - ``Ld`` 512 to 514
+     - ring read of age ``Ld - 3`` issued in cycle ``a - 5``, then three registers
+   * - ``Lt`` 3 to 255
+     - ring read, address issued in cycle ``a - 2``
+   * - ``Lt`` 256 to 511
+     - ring read of the same word issued in cycle ``a - 3``, then one register
+
+The early reads keep the oldest slots away from their next write. A data word of
+age 511 is read one cycle before its slot is written again in the same clock. A
+tone word of age 511 is read about one cycle before its slot is rewritten in the
+other clock, whatever the phase.
+
+The dsp side keeps a tone read counter ``R`` that tracks the tone write pointer.
+The tone domain registers the Gray code of its write pointer, and the dsp domain
+takes it through a two-flop synchronizer. ``R`` is loaded from that synchronized
+value (plus a constant that gives the ages above) once after each reset of either
+domain, and then counts in every dsp cycle. The tone domain also raises a fill flag
+when its marker fill ends (see Resets), which the dsp domain takes through its own
+two-flop synchronizer. ``R`` is loaded in the first dsp cycle in which the dsp
+domain is out of reset and the synchronized fill flag is high, and not again until
+the flag has fallen or the dsp domain has been reset. In every cycle in which the
+synchronized fill flag is low or the dsp domain is in reset, ``R`` counts as not
+loaded. A tone word whose read address was issued while ``R`` was not loaded is
+taken as a marker. The two clocks share one reference, so
+``R`` never drifts. In hardware the one-cycle uncertainty of the synchronizer makes
+the tone age ``Lt`` or ``Lt - 1``. This is the residual that the requirements
+accept.
+
+The relative alignment is ``Ld - Lt`` words and spans -511 to +511. Each read uses the lookback in force in the cycle in which its address is issued.
+The paths above issue their reads in different cycles, so the words aligned just
+after a change are not well defined. When a load of the dsp copy changes ``Ld`` or
+``Lt`` at edge ``e`` (new values in force from cycle ``e``), the words aligned in
+cycles ``e`` to ``e + 5`` are therefore not ok, whatever their markers say.
+
+Tone conditioning
+-----------------
+
+The LO loop needs only word sums, so conditioning acts on the sum of the four
+samples of each tone copy.
+
+* Word sums ``SA = sum(A_k)`` and ``SB = sum(B_k)``, I and Q separately, 10-bit.
+* DC removal per copy with a leaky mean ``M`` (18-bit signed, 8 fraction bits) for
+  each of ``SA.I``, ``SA.Q``, ``SB.I``, ``SB.Q``::
+
+      C = sat10(S - (M >>> 8))
+      if ok and dc_enable:  M <= M + (((S <<< 8) - M) >>> dc_shift)
+
+* One gain ``G`` (12-bit unsigned, 256 = 1.0, reset 256) for both copies::
+
+      T = sat10((C * G + 128) >>> 8)
+
+* The gain follows the power of both copies::
+
+      P_T = TA.I^2 + TA.Q^2 + TB.I^2 + TB.Q^2            (21-bit unsigned)
+      if ok and agc_enable:  G <= satu12(G + (((agc_target <<< 10) - P_T) >>> agc_shift))
+
+``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat10``
+saturates to -511..+511 and ``satu12`` to 0..4095. A gain per copy would lift a
+copy that holds almost no tone to full scale, so one gain serves both.
+
+Timing in dsp cycles, for the word aligned in cycle ``a``:
+
+* ``M`` is a one-cycle loop. The word in cycle ``a + 1`` uses the value of ``M``
+  that the previous words left, and updates it.
+* ``T`` holds the word in cycle ``a + 5``. The gain applied to it is the value of
+  ``G`` in cycle ``a + 2``. The word's own correction of ``G`` is made at the end
+  of cycle ``a + 7``, so it first affects the word aligned in cycle ``a + 6``.
+* ``P_T`` of the word is passed to the LO loop, where it is available in cycle
+  ``a + 7``.
+
+LO loop
+-------
+
+The LO estimate of the word is a weighted sum of the two conditioned copies, with
+complex weights ``wA`` and ``wB`` (16-bit signed parts, 16384 = 1.0, reset
+``wA = 1.0``, ``wB = 0``)::
+
+    LO = sat12((wA * TA + wB * TB + 8192) >>> 14)       (each part, -2047..+2047)
+
+The weights follow the normalized gradient (Oja's rule) that maximizes ``|LO|^2``
+and keeps ``|w|`` near 1::
+
+    p   = |LO'|^2 >>> 6                                (18-bit unsigned)
+    gA  = LO * conj(TA) - ((p * wA) >>> 8)
+    wA <= sat16(wA + (gA >>> lo_shift))                (same for B)
+
+where ``LO'`` is the LO of the most recent ok word at least two words earlier. All
+products are complex, and each part is shifted and saturated separately (sat16 is
+-32767..+32767).
+
+Timing, for the word aligned in cycle ``a``:
+
+* ``TA``, ``TB`` enter the loop in cycle ``a + 5`` and meet the weights of that
+  cycle, ``W(a + 5)``.
+* ``LO`` is registered in cycle ``a + 8`` and goes to the mixer.
+* The update ``W(a + 11) = sat(W(a + 10) + step)`` is made at the end of cycle
+  ``a + 10``, from the word's ``LO``, ``T`` and ``W(a + 5)``. The loop closes in six
+  cycles: two for the combining multiplies, one for the sum, two for the gradient
+  multiplies and one for the saturating accumulate.
+* ``p`` for the update of word ``a`` comes from word ``a - 2`` or the last ok word
+  before it. It is updated only by ok words.
+
+Null guard. With the whole tone in copy B, the reset weights give ``LO = 0``, the
+gradient is zero and the weights never move. The same holds for any fixed start
+against its orthogonal polarization. Each ok word is therefore tested::
+
+    null = ((|LO|^2 >>> 6) <<< null_shift) < (P_T >>> 6)
+
+A counter counts consecutive ok words with ``null`` set and clears on an ok word
+without it. When it reaches ``16 * null_words``, the weights are replaced by the
+orthogonal pair ``wA <= -conj(wB)``, ``wB <= conj(wA)`` at the end of cycle
+``a + 10`` of that word (instead of its update), and the counter clears. The guard
+acts only while ``lo_enable`` and ``null_enable`` are both set.
+
+Mixer
+-----
+
+Both tributaries are multiplied by the conjugate of the LO of the same word and
+rounded to 6 bits::
+
+    v = sat31((x * conj(LO) + 2^(mix_shift-1)) >>> mix_shift)
+
+per part, for the four X samples and the four Y samples (no rounding term when
+``mix_shift`` is 0). The data word is delayed by registers to meet its LO, so the
+mixed word ``v`` is registered in cycle ``a + 11``.
+
+MIMO filter and update
+----------------------
+
+The mixed word gives four sample vectors ``v(k) = (XI, XQ, YI, YQ)``, k = 0 to 3.
+Each output ``i`` (0 = XI, 1 = XQ, 2 = YI, 3 = YQ) is::
+
+    y(i,k) = (sum_j c(i,j) * v(j,k) + 512) >>> 10          (rounded, not saturated)
+    fec(i,k) = sat31(y(i,k))
+
+The coefficient accumulators ``C(i,j)`` are 20-bit signed (262144 = 1.0) and the
+filter uses ``c(i,j) = C(i,j) >>> 8`` (12-bit, 1024 = 1.0). They reset to the
+identity.
+
+The slicer takes the QPSK decision and the error from the rounded value before
+saturation. A value of exactly zero is decided positive::
+
+    d(i,k) = y(i,k) >= 0 ? +A : -A               (A = slicer_amplitude)
+    e(i,k) = sat127(d(i,k) - y(i,k))
+
+The update sums over the first ``UPDATE_SAMPLES`` samples of the word::
+
+    S(i,j) = sum_{k < UPDATE_SAMPLES} e(i,k) * v(j,k)
+    D(x)   = (x <<< 8) >>> mimo_shift
+    C(i,j) <= sat20(C(i,j) + D(S(i,j)))                   (free phase)
+
+Timing, for the word aligned in cycle ``a`` (mixed word in cycle ``m = a + 11``):
+
+* The filter uses per-lane replicas of the coefficients, loaded in every cycle, so
+  the word uses the accumulator values of cycle ``m - 1``.
+* ``fec_data`` and ``fec_valid`` hold the word in cycle ``m + 4 = a + 15``.
+* The update of the word is made at the end of cycle ``m + 6``. The loop closes in
+  eight cycles: replica, two filter multiply stages, adder tree and rounding,
+  slicer and error, two update multiply stages and the saturating accumulate.
+
+Start and collapse guard. Each output adapts on its own decision, so two outputs
+can settle on one source with zero error. The update therefore runs in three
+phases, counted in ok words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Length
+     - X rows
+     - Y rows
+   * - complex X
+     - ``256 * start_words``
+     - complex update of the XI row, XQ row set to its 90 degree rotation
+     - set to the orthogonal complement of the X rows
+   * - complex Y
+     - ``256 * start_words``
+     - complex update as before
+     - complex update of the YI row, YQ row set to its 90 degree rotation
+   * - free
+     - until the next reset or reload
+     - free update
+     - free update
+
+With the XI row written as ``(aR, aI, bR, bI)`` the rows that are derived are::
+
+    rotation(XI)   = (-aI, aR, -bI, bR)
+    complement YI  = (-bR, bI, aR, -aI)
+    complement YQ  = (-bI, -bR, aI, aR)
+
+The complex updates combine the sums before the shift::
+
+    X step = D(S00 + S11, S01 - S10, S02 + S13, S03 - S12)
+    Y step = D(S20 + S31, S21 - S30, S22 + S33, S23 - S32)
+
+The complex Y phase exists because the complement fixes the Y rows only up to a
+common phase. With a common phase of 22.5 degrees the complement leaves Y 45
+degrees off, where YI and YQ can later collapse onto one source.
+
+The collapse guard watches the sample 0 decisions of the six pairs of outputs over
+windows of ``16 * collapse_window`` ok words, in the complex Y and free phases. A
+pair agrees when its two signs are equal in every word of the window, or opposite
+in every word. At the end of a window in which some pair agrees, the accumulators
+are reloaded at the end of cycle ``m + 6`` of the last word, instead of its update:
+
+* if XI and XQ agree, the XQ row is set to the rotation of the XI row and the Y rows
+  to the complement of the repaired X rows;
+* otherwise the Y rows are set to the complement of the X rows;
+* in both cases the phase returns to the start of complex Y.
+
+Each slice settles on its own rotation and X/Y swap of the transmitted
+tributaries, which the FEC side resolves (see the interface notes).
+
+Step sizes
+----------
+
+The steps are powers of two. Stability needs, with input power taken at the AGC
+target:
+
+* LO loop: ``2^-(lo_shift + 14) * P_T`` below 2^-2, so ``lo_shift`` of 5 or more at
+  the default target.
+* MIMO: the real step ``2^-(10 + mimo_shift)`` times ``UPDATE_SAMPLES`` times the
+  input power per output below 0.29.
+
+Register ring
+-------------
+
+Eighteen byte registers form a daisy chain on ``cfg_clk``. In a cycle with
+``ring_shift`` high every register takes the byte of its predecessor, register 0
+takes ``ring_in``, and ``ring_out`` shows register 17. A cycle with ``ring_update``
+high (and ``ring_shift`` low) copies the chain into the shadow registers and toggles
+the update flag. ``ring_shift`` and ``ring_update`` together act as ``ring_shift``
+alone.
+
+The dsp domain synchronizes the flag with two flops and keeps the previous
+synchronized value in a third. At the dsp edge at which the second and third differ,
+the dsp copy takes the shadows, so the new values are in force from the next cycle.
+While the dsp domain is in reset the third flop follows the second, so no change is
+seen, and the dsp copy takes the shadows at the edge that ends the dsp reset
+instead. No ``ring_update`` may be sampled in the 20 dsp cycles before a dsp reset
+ends, so that the shadows are stable for that load. The shadows must not change while a load can be in progress, so two
+``ring_update`` cycles are at least four ``cfg_clk`` cycles apart. A cfg reset
+returns the chain, the shadows and the flag to their reset values (flag 0). The
+first cfg edge after the reset ends (the third rising edge after the pin rises)
+copies the chain into the shadows and toggles the flag, as a ``ring_update`` would.
+``ring_shift`` and ``ring_update`` are first taken at the fourth edge, and the next
+``ring_update`` keeps the four-cycle spacing from the automatic one. The dsp copy
+loads whenever it sees the flag change, so it may load the reset values once during
+a cfg reset and loads them again after it. Every domain ends up with the reset
+values whatever number of updates came before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reg
+     - Name
+     - Bits used
+     - Reset
+     - Meaning
+   * - 0
+     - ``dc_shift``
+     - [3:0]
+     - 6
+     - DC mean step, 0 to 15
+   * - 1
+     - ``agc_shift``
+     - [4:0]
+     - 16
+     - gain step
+   * - 2
+     - ``agc_target``
+     - [7:0]
+     - 64
+     - target of ``P_T`` in units of 1024
+   * - 3
+     - ``lo_shift``
+     - [4:0]
+     - 8
+     - LO loop step
+   * - 4
+     - ``mix_shift``
+     - [4:0]
+     - 10
+     - mixer output scale
+   * - 5
+     - ``mimo_shift``
+     - [4:0]
+     - 12
+     - MIMO step
+   * - 6
+     - ``slicer_amplitude``
+     - [4:0]
+     - 16
+     - decision amplitude ``A``
+   * - 7
+     - ``data_lookback_low``
+     - [7:0]
+     - 0
+     - ``Ld`` bits 7:0
+   * - 8
+     - ``data_lookback_high``
+     - [1:0]
+     - 0
+     - ``Ld`` bits 9:8 (values above 514 read as 514)
+   * - 9
+     - ``tone_lookback_low``
+     - [7:0]
+     - 3
+     - ``Lt`` bits 7:0
+   * - 10
+     - ``tone_lookback_high``
+     - [0]
+     - 0
+     - ``Lt`` bit 8 (values below 3 read as 3)
+   * - 11
+     - ``start_words``
+     - [7:0]
+     - 32
+     - length of each complex phase, in units of 256 ok words (0 skips it)
+   * - 12
+     - ``collapse_window``
+     - [7:0]
+     - 8
+     - guard window in units of 16 ok words (0 stops the guard)
+   * - 13
+     - ``null_words``
+     - [7:0]
+     - 16
+     - LO null guard count in units of 16 ok words (0 stops the guard)
+   * - 14
+     - ``null_shift``
+     - [3:0]
+     - 4
+     - LO null guard threshold
+   * - 15
+     - ``idle_threshold``
+     - [7:0]
+     - 32
+     - idle cycles before the branch gates close (at least 24 are used)
+   * - 16
+     - ``gate_enable``
+     - [0]
+     - 1
+     - idle gating on
+   * - 17
+     - ``adapt_enable``
+     - [5:0]
+     - 0x3F
+     - bit 0 DC, 1 gain, 2 LO loop, 3 LO null guard, 4 MIMO, 5 collapse guard
+
+Idle gating
+-----------
+
+When no ok word has reached the ring read registers for ``max(idle_threshold, 24)``
+cycles and ``gate_enable`` is set, the five gated branches stop. The 24-cycle floor
+covers the pipeline from the read registers to the output, so the pipeline has
+drained of ok words when the gates close. An ok word that is about to reach the read
+registers reopens the gates one cycle before it enters the first gated stage.
+
+Every adaptive state holds while no ok word passes, and every pipeline register of
+a gated branch holds only values of words that were not ok when it stops. Gating
+therefore changes no output and no state that a later ok word can see. This is the
+property that the testbench checks by running the same traffic with gating on and
+comparing against the reference model, which does not gate.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and released
+through a two-flop synchronizer built on ``DFFASRHQNx1``. All other registers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. In test mode
+the synchronizers are bypassed from the pins.
+
+Each ring-writing domain ends its reset with a marker fill. While the synchronized reset is
+asserted the rings are not written and the write pointer holds 0. After it is
+released, the write pointer counts from 0 and writes markers for 512
+cycles while the input port is ignored. The domain's reset ends after the fill. The
+first port word accepted is the one sampled at the 514th rising edge of the
+domain's clock after the pin rises (two edges for the synchronizer and 512 for the
+fill). The dsp datapath is held in reset until the same point. The fill follows the release,
+not the assertion, because a counter that starts from an unknown state cannot be
+sequenced while it is held in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Reset ends
+     - Effect on the other domains
+   * - ``dsp_rst_n``
+     - 4 ``dsp_clk`` cycles
+     - 514 dsp cycles after the pin rises
+     - tone keeps writing, cfg keeps its chain
+   * - ``tone_rst_n``
+     - 4 ``tone_clk`` cycles
+     - 514 tone cycles after the pin rises
+     - dsp sees only marker tone words until it has reloaded ``R`` after the tone
+       fill, so no word is ok
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - at the third ``cfg_clk`` edge after the pin rises (automatic update)
+     - the dsp copy keeps its values until the update after the reset loads the
+       reset values
+
+A dsp reset returns every dsp register to its reset value: gain 1.0, weights
+``(1, 0)``, MIMO identity in the complex X phase, DC means 0, idle counter 0. The
+first ok word after the reset is judged from reset state, so the outcome does not
+depend on what came before.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+Each fast controller is an AO22 select between its functional clock and
+``scan_clk``, followed by one ICG per branch. The controller's own flops run on the
+functional clock before the select and are not scanned. In test mode it sequences
+every handover so that no runt pulse reaches a branch:
+
+1. On the synchronized fall of ``scan_en`` the gates are closed, and two cycles
+   later the select moves to the functional clock.
+2. Two cycles after that, every branch gate opens for exactly two full-rate pulses
+   and then closes.
+3. On the synchronized rise of ``scan_en`` the gates stay closed, the select moves
+   to ``scan_clk`` two cycles later, and the gates reopen for shift two cycles after
+   that.
+
+The functional clocks must run in test mode, and ``scan_clk`` must be low from the
+last shift edge until 20 fast cycles after ``scan_en`` rises again. The two capture
+pulses come 7 to 9 fast cycles after ``scan_en`` falls. The tester keeps
+``scan_en`` low for at least 16 fast cycles. ``test_mode`` changes only while
+``scan_en`` is high and ``scan_clk`` is quiet, and every domain is reset before
+functional traffic resumes after test.
+
+In test mode the tone rings are not written, and the Gray pointer and the tone fill
+flag that enter dsp synchronizers are held at zero, so no capture crosses between
+clocks. Macro read data is unknown in test. ``cfg_clk`` reaches the cfg registers
+through a plain test mux to ``scan_clk``.
