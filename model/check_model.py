@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import random
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import shrx_model as model  # noqa: E402
+from generate_cases import (Channel, Link, Tone, b_fraction_for_ratio, base_registers,  # noqa: E402
+                            decision_errors)
+
+LATENCY = 15
+LO_LATENCY = 8
+REFERENCE_CHANNEL = 1100    # the channel of the reset case
+NULL_WORDS = 2
+# The null guard swaps after 16 * null_words words, and the LO loop at lo_shift 7 then needs
+# about two time constants of 32 words.
+CONVERGENCE_WORDS = 16 * NULL_WORDS + 64
+ROTATED_RUNS = 20
+
+
+# DATAPATH RUNS
+class Run:
+    def __init__(self, channel, tone, registers, words, seed, update_samples=2):
+        self.link = Link(seed, -10, words + 10)
+        self.datapath = model.Datapath(update_samples)
+        self.words = words
+        self.outputs = {}
+        self.lo = {}
+        self.weights = {}
+        settings = model.decode(registers)
+        datapath = self.datapath
+        datapath.edge(True, False, model.MARKER, model.MARKER, settings)
+        for edge in range(1, words + LATENCY + 2):
+            aligned = edge - 1
+            if 1 <= aligned <= words:
+                data = self.link.data_word(aligned, channel)
+                tone_word = self.link.tone_word(aligned, tone)
+                datapath.edge(False, True, data, tone_word, settings)
+            else:
+                datapath.edge(False, False, model.MARKER, model.MARKER, settings)
+            lo = datapath.lo_loop.lo
+            if lo is not None:
+                self.lo[edge - LO_LATENCY] = lo
+                self.weights[edge - LO_LATENCY] = datapath.lo_loop.weights
+            if datapath.fec_valid:
+                self.outputs[edge - LATENCY] = datapath.fec
+
+    def soft(self, first):
+        outputs = []
+        sent = []
+        for word in range(first, self.words + 1):
+            fec = self.outputs.get(word)
+            if fec is None:
+                continue
+            symbols = self.link.sent[word]
+            for k in range(4):
+                outputs.append((fec[k], fec[4 + k], fec[8 + k], fec[12 + k]))
+                sent.append(symbols[4 * k:4 * k + 4])
+        return outputs, sent
+
+    def errors(self, first):
+        outputs, sent = self.soft(first)
+        result = decision_errors(outputs, sent)
+        return 1.0 if result is None else result[0]
+
+    def phase_error(self, first):
+        """Rms LO phase error in degrees against the tone's own phase, constant offset removed."""
+        differences = []
+        for word in range(first, self.words + 1):
+            lo = self.lo.get(word)
+            if lo is None:
+                continue
+            index = 4 * (word - self.link.first)
+            truth = 0.5 * (self.link.phase[index + 1] + self.link.phase[index + 2])
+            differences.append(cmath.exp(1j * (math.atan2(lo[1], lo[0]) - truth)))
+        mean = sum(differences) / len(differences)
+        offset = cmath.phase(mean)
+        squares = [cmath.phase(value * cmath.exp(-1j * offset)) ** 2 for value in differences]
+        return math.degrees(math.sqrt(sum(squares) / len(squares)))
+
+    def weight_norms(self, word):
+        weights = self.weights[word]
+        return (abs(complex(weights[0], weights[1])) / 16384.0,
+                abs(complex(weights[2], weights[3])) / 16384.0)
+
+    def settled_from(self, test):
+        """First word from which test(word) holds to the end."""
+        first = None
+        for word in sorted(self.weights):
+            if test(word):
+                if first is None:
+                    first = word
+            else:
+                first = None
+        return first
+
+    def agreeing_pairs(self, first):
+        """Output pairs whose decisions agree, or disagree, in nearly every sample from first on."""
+        counts = [0] * 6
+        total = 0
+        for word in range(first, self.words + 1):
+            fec = self.outputs.get(word)
+            if fec is None:
+                continue
+            for k in range(4):
+                signs = [fec[4 * t + k] >= 0 for t in range(4)]
+                for pair, (i, j) in enumerate(model.PAIRS):
+                    if signs[i] == signs[j]:
+                        counts[pair] += 1
+                total += 1
+        return [model.PAIRS[pair] for pair in range(6)
+                if counts[pair] >= 0.98 * total or counts[pair] <= 0.02 * total]
+
+
+# REPORT
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def line(self, name, passed, text):
+        if not passed:
+            self.failures += 1
+        print("%-4s %-26s %s" % ("PASS" if passed else "FAIL", name, text), flush=True)
+
+
+def registers(disabled, **fields):
+    adapt = 0x3F
+    if "null_guard" in disabled:
+        adapt &= ~0x08
+    if "collapse_guard" in disabled:
+        adapt &= ~0x20
+    if "start" in disabled:
+        fields["start_words"] = 0
+    return base_registers(adapt_enable=adapt, null_words=NULL_WORDS, **fields)
+
+
+# R1 TONE SPLIT
+def check_tone_split(report, disabled):
+    channel = Channel.drawn(random.Random(REFERENCE_CHANNEL))
+    words = 3000
+    settled = words - 1000
+    for label, fraction in (("B only", 1.0), ("B:A +40 dB", b_fraction_for_ratio(40.0))):
+        run = Run(channel, Tone(b_fraction=fraction, snr_db=20.0), registers(disabled), words, 21)
+        norm_a, norm_b = run.weight_norms(words)
+        phase = run.phase_error(settled)
+        errors = run.errors(settled)
+        found = run.settled_from(lambda word: run.weight_norms(word)[1] > 0.9)
+        passed = (0.9 <= norm_b <= 1.1 and norm_a < 0.1 and phase < 5.0 and errors < 1e-3
+                  and found is not None and found <= CONVERGENCE_WORDS)
+        report.line("R1 tone in B (%s)" % label, passed,
+                    "|wA| %.3f |wB| %.3f, LO phase error %.2f deg rms, decision errors %.5f, "
+                    "null swaps %d, |wB| > 0.9 from word %s (limit %d)"
+                    % (norm_a, norm_b, phase, errors, run.datapath.lo_loop.swaps, found,
+                       CONVERGENCE_WORDS))
+
+    for ratio in (0, -10, -20, -30, -40):
+        fraction = b_fraction_for_ratio(ratio)
+        run = Run(channel, Tone(b_fraction=fraction, snr_db=20.0), registers(disabled), 2000, 22 + ratio)
+        norm_a, norm_b = run.weight_norms(2000)
+        norm = math.hypot(norm_a, norm_b)
+        expected_b = math.sqrt(fraction)
+        phase = run.phase_error(1000)
+        errors = run.errors(1000)
+        passed = 0.9 <= norm <= 1.1 and abs(norm_b / norm - expected_b) < 0.05 and phase < 5.0 \
+            and errors < 1e-3
+        report.line("R1 B:A %+d dB" % ratio, passed,
+                    "|w| %.3f, |wB|/|w| %.3f (tone %.3f), LO phase error %.2f deg rms, "
+                    "decision errors %.5f" % (norm, norm_b / norm, expected_b, phase, errors))
+
+
+# R9 R10 RANDOM CHANNELS
+def check_random_channels(report, disabled, seeds):
+    words = 2500
+    settled = words - 1000
+    collapsed = []
+    locked = []
+    largest = 0
+    reloads = 0
+    for seed in range(seeds):
+        channel = Channel.drawn(random.Random(5000 + seed))
+        run = Run(channel, Tone(b_fraction=random.Random(6000 + seed).random()),
+                  registers(disabled), words, 7000 + seed)
+        if run.agreeing_pairs(settled):
+            collapsed.append(seed)
+        if run.errors(settled) > 0.01:
+            locked.append(seed)
+        largest = max([largest] + [abs(value) for fec in run.outputs.values() for value in fec])
+        reloads += run.datapath.mimo_update.reloads
+
+    # the 45 degree channel with 90 degree phase from reset, tone in copy A
+    rotated = Channel(rotation=math.pi / 4, phase=math.pi / 2)
+    rotated_collapsed = []
+    rotated_locked = []
+    for seed in range(ROTATED_RUNS):
+        run = Run(rotated, Tone(b_fraction=0.0), registers(disabled), words, 8000 + seed)
+        if run.agreeing_pairs(settled):
+            rotated_collapsed.append(seed)
+        if run.errors(settled) > 0.01:
+            rotated_locked.append(seed)
+        largest = max([largest] + [abs(value) for fec in run.outputs.values() for value in fec])
+        reloads += run.datapath.mimo_update.reloads
+
+    report.line("R9 no collapse", not collapsed and not rotated_collapsed,
+                "two outputs agreeing up to sign over the last 1000 of %d words in %d of %d random "
+                "Jones matrices and phases and in %d of %d runs of the 45 deg, 90 deg channel "
+                "(collapse reloads %d in all)"
+                % (words, len(collapsed), seeds, len(rotated_collapsed), ROTATED_RUNS, reloads))
+    print("NOTE %-26s decision errors above 1%% over the last 1000 of %d words in %d of %d random "
+          "channels %s and in %d of %d runs of the 45 deg, 90 deg channel"
+          % ("spurious lock", words, len(locked), seeds, locked[:12], len(rotated_locked),
+             ROTATED_RUNS))
+    return largest
+
+
+def check_saturation(report, disabled, largest):
+    channel = Channel.drawn(random.Random(1110), amplitude=80.0, noise=10.0)
+    run = Run(channel, Tone(b_fraction=0.5, snr_db=15.0),
+              registers(disabled, slicer_amplitude=31), 3000, 31)
+    values = [value for fec in run.outputs.values() for value in fec]
+    at_limit = sum(1 for value in values if abs(value) == 31) / float(len(values))
+    largest = max([largest] + [abs(value) for value in values])
+    report.line("R10 outputs within +-31", largest <= 31 and at_limit > 0.1,
+                "largest |fec| %d, %.1f%% of saturation-run outputs at +-31" % (largest, 100 * at_limit))
+
+
+# DECISION ERRORS ON REFERENCE CHANNELS
+def check_decisions(report, disabled):
+    cases = [("channel 1100", Channel.drawn(random.Random(1100))),
+             ("channel 1101", Channel.drawn(random.Random(1101))),
+             ("channel 1105", Channel.drawn(random.Random(1105)))]
+    for label, channel in cases:
+        run = Run(channel, Tone(b_fraction=0.3), registers(disabled), 3000, 41)
+        errors = run.errors(2000)
+        report.line("decisions %s" % label, errors < 1e-3,
+                    "decision errors %.5f over the last 1000 words, rotation and swap resolved" % errors)
+
+
+# R2 R11 ALIGNMENT THROUGH THE RINGS
+def tagged(index):
+    return (1, 0, index & 127, (index >> 7) & 127, (index >> 14) & 127, 0, 0, 0,
+            2, 0, 0, 0, 0, 0, 0, 0)
+
+
+def tag_of(word):
+    return word[2] | (word[3] << 7) | (word[4] << 14)
+
+
+def program_lines(cycles, fields, reset_line=10):
+    dsp = [(tagged(line + 1), 1, 0 if line < reset_line else 1) for line in range(cycles)]
+    tone = [(tagged(line + 1), 1, 0 if line < reset_line else 1) for line in range(cycles)]
+    cfg = [[0, 0, 0, 0 if line < 5 else 1] for line in range(cycles // 5)]
+    line = 7
+    for value in reversed(model.registers_with(**fields)):
+        cfg[line][0] = value
+        cfg[line][1] = 1
+        line += 1
+    cfg[line][2] = 1
+    return dsp, tone, [tuple(entry) for entry in cfg]
+
+
+def check_alignment(report):
+    cycles = 1700
+    wrong = 0
+    reads = 0
+    combinations = 0
+    first_words = set()
+    for tone_phase in (1, 300, 999):
+        for data_lookback in (0, 1, 255, 511, 512, 514):
+            for tone_lookback in (3, 255, 256, 511):
+                dsp, tone, cfg = program_lines(cycles, dict(data_lookback=data_lookback,
+                                                            tone_lookback=tone_lookback))
+                block = model.Shrx(tone_phase, 2345)
+                seen = {"data": None}
+
+                def observe(edge, shrx):
+                    nonlocal wrong, reads
+                    side = shrx.dsp
+                    if side.read_data[0] != -128:
+                        reads += 1
+                        index = tag_of(side.read_data)
+                        if seen["data"] is None:
+                            seen["data"] = index
+                        if index != edge - 2 - data_lookback:
+                            wrong += 1
+                    if side.read_tone[0] != -128:
+                        reads += 1
+                        if tag_of(side.read_tone) != edge - 3 - tone_lookback:
+                            wrong += 1
+
+                block.run(dsp, tone, cfg, observe)
+                wrong += block.dsp.collisions
+                first_words.add(seen["data"])
+                combinations += 1
+    # pin rises in line 10, so the first word accepted is sampled at edge 524
+    passed = wrong == 0 and reads > 0 and first_words == {524}
+    report.line("R2 R11 alignment", passed,
+                "%d lookback and phase combinations, %d reads, %d off the data a-2-Ld or tone a-3-Lt "
+                "word or colliding, first data word after reset %s"
+                % (combinations, reads, wrong, sorted(first_words, key=str)))
+
+
+# R4 RESETS AGAINST UPDATE PARITY
+def check_reset_parity(report):
+    programmed = model.registers_with(data_lookback=100, tone_lookback=40, mimo_shift=7)
+    cycles = 9000
+    dsp, tone, cfg = program_lines(cycles, dict(data_lookback=100, tone_lookback=40, mimo_shift=7))
+    cfg = [list(entry) for entry in cfg]
+    dsp = [list(entry) for entry in dsp]
+    for line in range(2000, 2008):
+        dsp[line][2] = 0
+    cfg[600][2] = 1                     # second update, same chain
+    for line in range(4000, 4008):
+        dsp[line][2] = 0
+    for line in range(1200, 1204):      # cfg reset
+        cfg[line][3] = 0
+    snapshots = {}
+    flags = {}
+    changes = []
+
+    def observe(edge, shrx):
+        registers_now = shrx.dsp.registers
+        if edge in (2700, 4700, 5990, 6030, 6600):
+            snapshots[edge] = registers_now
+        if edge in (2000, 4000):
+            flags[edge] = shrx.cfg.flag
+        if edge > 5000 and changes[-1:] != [registers_now]:
+            changes.append(registers_now)
+
+    block = model.Shrx(300, 2345)
+    block.run([tuple(entry) for entry in dsp], tone, [tuple(entry) for entry in cfg], observe)
+    passed = (snapshots[2700] == programmed and snapshots[4700] == programmed
+              and snapshots[5990] == programmed and snapshots[6030] == programmed
+              and snapshots[6600] == model.RESET_REGISTERS and len(changes) == 2
+              and flags[2000] != flags[4000])
+    report.line("R4 reset and update parity", passed,
+                "dsp copy programmed after a dsp reset with the update flag at %d and at %d, "
+                "kept while the cfg reset is asserted, reset values loaded %d time(s) after it"
+                % (flags[2000], flags[4000], len(changes) - 1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check properties of the reference model.")
+    parser.add_argument("--seeds", type=int, default=100)
+    parser.add_argument("--disable", default="",
+                        help="comma list of null_guard, collapse_guard, start (a bad input)")
+    arguments = parser.parse_args()
+    disabled = set(filter(None, arguments.disable.split(",")))
+    unknown = disabled - {"null_guard", "collapse_guard", "start"}
+    if unknown:
+        parser.error("unknown: %s" % ", ".join(sorted(unknown)))
+
+    started = time.time()
+    report = Report()
+    check_tone_split(report, disabled)
+    largest = check_random_channels(report, disabled, arguments.seeds)
+    check_saturation(report, disabled, largest)
+    check_decisions(report, disabled)
+    check_alignment(report)
+    check_reset_parity(report)
+    print("%d failed, %.0f s" % (report.failures, time.time() - started))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,579 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import random
+import sys
+import time
+from itertools import permutations
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import shrx_model as model  # noqa: E402
+
+CASES_DIR = ROOT / "tests" / "cases"
+TWO_PI = 2.0 * math.pi
+LATENCY = 15                # aligned word to fec_data
+
+
+def cis(angle):
+    return complex(math.cos(angle), math.sin(angle))
+
+
+def quantize(value):
+    return max(-128, min(127, int(round(value))))
+
+
+# SIGNAL MODEL
+class Channel:
+    def __init__(self, rotation=0.0, alpha=0.0, beta=0.0, phase=0.0, amplitude=56.0,
+                 noise=3.0, same_symbols=False):
+        c = math.cos(rotation)
+        s = math.sin(rotation)
+        self.jones = ((c * cis(alpha), -s * cis(-beta)), (s * cis(beta), c * cis(-alpha)))
+        self.phase = phase
+        self.amplitude = amplitude
+        self.noise = noise
+        self.same_symbols = same_symbols
+
+    @classmethod
+    def drawn(cls, rng, **fields):
+        rotation = math.acos(math.sqrt(rng.random()))
+        return cls(rotation=rotation, alpha=rng.uniform(0, TWO_PI), beta=rng.uniform(0, TWO_PI),
+                   phase=rng.uniform(0, TWO_PI), **fields)
+
+
+class Tone:
+    def __init__(self, amplitude=48.0, b_fraction=0.0, polarization=0.7, snr_db=25.0,
+                 dc_a=(5, -3), dc_b=(-4, 6), offset=0):
+        self.amplitude = amplitude
+        self.a_scale = math.sqrt(1.0 - b_fraction)
+        self.b_scale = math.sqrt(b_fraction) * cis(polarization)
+        self.noise = amplitude / math.sqrt(2.0 * 10.0 ** (snr_db / 10.0))
+        self.dc_a = complex(*dc_a)
+        self.dc_b = complex(*dc_b)
+        self.offset = offset
+
+
+def b_fraction_for_ratio(ratio_db):
+    ratio = 10.0 ** (ratio_db / 10.0)
+    return ratio / (1.0 + ratio)
+
+
+class Link:
+    """Symbols and laser phase indexed by transmitted block, one block per word."""
+
+    def __init__(self, seed, first, last, frequency=TWO_PI / 360.0, walk=0.002, dc_shift=8):
+        rng = random.Random(seed)
+        self.first = first
+        theta = rng.uniform(0.0, TWO_PI)
+        self.phase = []
+        for _ in range((last - first + 1) * 4):
+            theta += frequency + rng.gauss(0.0, walk)
+            self.phase.append(theta)
+        self.symbols = []
+        for _ in range(last - first + 1):
+            bits = rng.getrandbits(16)
+            self.symbols.append(tuple(1 if (bits >> i) & 1 else -1 for i in range(16)))
+        self.noise = random.Random(seed + 7919)
+        self.sent = {}
+
+        # the tone is rotated against the DC mean's phase shift so the phase after the mixer is the channel's
+        omega = 4.0 * frequency
+        alpha = 2.0 ** -dc_shift
+        response = alpha * cis(-omega) / (1.0 - (1.0 - alpha) * cis(-omega))
+        self.tone_rotation = -cmath.phase(1.0 - response)
+
+    def data_word(self, block, channel):
+        index = block - self.first
+        symbols = self.symbols[index]
+        if channel.same_symbols:
+            symbols = tuple(symbols[4 * k + (j & 1)] for k in range(4) for j in range(4))
+        self.sent[block] = symbols
+        (j00, j01), (j10, j11) = channel.jones
+        gauss = self.noise.gauss
+        sigma = channel.noise
+        x_part = []
+        y_part = []
+        for k in range(4):
+            sx = complex(symbols[4 * k], symbols[4 * k + 1])
+            sy = complex(symbols[4 * k + 2], symbols[4 * k + 3])
+            turn = cis(self.phase[4 * index + k] + channel.phase) * channel.amplitude
+            rx = (j00 * sx + j01 * sy) * turn
+            ry = (j10 * sx + j11 * sy) * turn
+            x_part += [quantize(rx.real + gauss(0, sigma)), quantize(rx.imag + gauss(0, sigma))]
+            y_part += [quantize(ry.real + gauss(0, sigma)), quantize(ry.imag + gauss(0, sigma))]
+        return tuple(x_part + y_part)
+
+    def tone_word(self, block, tone):
+        index = block - self.first
+        gauss = self.noise.gauss
+        sigma = tone.noise
+        a_part = []
+        b_part = []
+        for k in range(4):
+            carrier = cis(self.phase[4 * index + k] + self.tone_rotation) * tone.amplitude
+            a = carrier * tone.a_scale + tone.dc_a
+            b = carrier * tone.b_scale + tone.dc_b
+            a_part += [quantize(a.real + gauss(0, sigma)), quantize(a.imag + gauss(0, sigma))]
+            b_part += [quantize(b.real + gauss(0, sigma)), quantize(b.imag + gauss(0, sigma))]
+        return tuple(a_part + b_part)
+
+
+def garbage_word(rng):
+    return tuple(rng.randrange(-128, 128) for _ in range(16))
+
+
+# DECISION ERRORS
+def decision_errors(outputs, sent):
+    """Sign errors of four soft outputs against the four sent tributaries, best signed permutation."""
+    count = len(outputs)
+    if count == 0:
+        return None
+    correlation = [[0] * 4 for _ in range(4)]
+    for soft, symbols in zip(outputs, sent):
+        for i in range(4):
+            value = 1 if soft[i] >= 0 else -1
+            for t in range(4):
+                correlation[i][t] += value * symbols[t]
+    best = None
+    for order in permutations(range(4)):
+        score = sum(abs(correlation[i][order[i]]) for i in range(4))
+        if best is None or score > best[0]:
+            best = (score, order)
+    order = best[1]
+    errors = sum((count - abs(correlation[i][order[i]])) // 2 for i in range(4))
+    return errors / (4.0 * count), order
+
+
+# CASE
+class Case:
+    def __init__(self, name, cycles, tone_phase, cfg_phase, seed, update_samples):
+        self.name = name
+        self.cycles = cycles
+        self.tone_phase = tone_phase
+        self.cfg_phase = cfg_phase
+        self.seed = seed
+        self.update_samples = update_samples
+        self.cfg_cycles = (cycles * model.DSP_PERIOD - cfg_phase) // model.CFG_PERIOD
+        self.dsp_reset = [1] * cycles
+        self.tone_reset = [1] * cycles
+        self.data_valid = [1] * cycles
+        self.tone_valid = [1] * cycles
+        self.cfg = [[0, 0, 0, 1] for _ in range(self.cfg_cycles)]
+        self.channels = []          # (first data word, Channel)
+        self.tones = []             # (first tone word, Tone)
+        self.workload = (0, 0)
+        self.data_lookback = None
+
+    # stimulus editing
+    def hold_reset(self, domain, first, count):
+        if domain == "cfg":
+            for line in range(first, first + count):
+                self.cfg[line][3] = 0
+        else:
+            target = self.dsp_reset if domain == "dsp" else self.tone_reset
+            for line in range(first, first + count):
+                target[line] = 0
+
+    def drop(self, port, first, last):
+        target = self.data_valid if port == "data" else self.tone_valid
+        for line in range(first, last):
+            target[line] = 0
+
+    def shift_in(self, line, registers):
+        for value in reversed(registers):
+            self.cfg[line][0] = value
+            self.cfg[line][1] = 1
+            line += 1
+        return line
+
+    def update(self, line):
+        self.cfg[line][2] = 1
+        return line + 1
+
+    def program(self, line, registers):
+        return self.update(self.shift_in(line, registers))
+
+    def start(self, registers):
+        self.hold_reset("dsp", 0, 10)
+        self.hold_reset("tone", 0, 10)
+        self.hold_reset("cfg", 0, 5)
+        self.program(7, registers)
+
+    def set_channel(self, first_word, channel):
+        self.channels.append((first_word, channel))
+
+    def set_tone(self, first_word, tone):
+        self.tones.append((first_word, tone))
+
+    @staticmethod
+    def cfg_line(dsp_cycle):
+        return dsp_cycle * model.DSP_PERIOD // model.CFG_PERIOD
+
+    # build and run
+    def lines(self):
+        offsets = [tone.offset for _, tone in self.tones]
+        first = 1 - max(offsets) - 4
+        last = self.cycles + 1 - min(offsets) + 4
+        link = Link(self.seed, min(first, 0), max(last, self.cycles + 2))
+        self.link = link
+        filler = random.Random(self.seed + 104729)
+        channels = sorted(self.channels, key=lambda entry: entry[0])
+        tones = sorted(self.tones, key=lambda entry: entry[0])
+        dsp_lines = []
+        tone_lines = []
+        channel_index = 0
+        tone_index = 0
+        for line in range(self.cycles):
+            word_index = line + 1
+            while channel_index + 1 < len(channels) and channels[channel_index + 1][0] <= word_index:
+                channel_index += 1
+            while tone_index + 1 < len(tones) and tones[tone_index + 1][0] <= word_index:
+                tone_index += 1
+            channel = channels[channel_index][1]
+            tone = tones[tone_index][1]
+            if self.data_valid[line]:
+                data = link.data_word(word_index, channel)
+            else:
+                data = garbage_word(filler)
+            if self.tone_valid[line]:
+                tone_word = link.tone_word(word_index - tone.offset, tone)
+            else:
+                tone_word = garbage_word(filler)
+            dsp_lines.append((data, self.data_valid[line], self.dsp_reset[line]))
+            tone_lines.append((tone_word, self.tone_valid[line], self.tone_reset[line]))
+        cfg_lines = [tuple(entry) for entry in self.cfg]
+        return dsp_lines, tone_lines, cfg_lines
+
+    def run(self):
+        dsp_lines, tone_lines, cfg_lines = self.lines()
+        block = model.Shrx(self.tone_phase, self.cfg_phase, self.update_samples)
+        self.block = block
+        self.expected, self.ring = block.run(dsp_lines, tone_lines, cfg_lines)
+        self.dsp_lines = dsp_lines
+        self.tone_lines = tone_lines
+        self.cfg_lines = cfg_lines
+
+    def throughput_window(self):
+        first = self.cycles
+        while first > 0 and self.expected[first - 1][1]:
+            first -= 1
+        self.workload = (first, self.cycles - 1)
+
+    # files
+    def write(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        params = [self.tone_phase, self.cfg_phase, self.cycles, self.cycles, self.cfg_cycles,
+                  self.workload[0], self.workload[1], self.update_samples]
+        write_lines(directory / "params.hex", ("%08x" % value for value in params))
+        write_lines(directory / "dsp.hex", stream_lines(self.dsp_lines))
+        write_lines(directory / "tone.hex", stream_lines(self.tone_lines))
+        cfg_text = []
+        for (ring_in, shift, update, reset_pin), (check, ring_out) in zip(self.cfg_lines, self.ring):
+            value = ring_in | shift << 8 | update << 9 | reset_pin << 10 | check << 11 | ring_out << 12
+            cfg_text.append("%05x" % value)
+        write_lines(directory / "cfg.hex", cfg_text)
+        expect_text = []
+        for check, valid, fec in self.expected:
+            value = model.pack_soft(fec) | valid << 96 | check << 97
+            expect_text.append("%025x" % value)
+        write_lines(directory / "expect.hex", expect_text)
+
+    # summary
+    def summary(self, settle=2000):
+        valid = sum(entry[1] for entry in self.expected)
+        saturated = sum(1 for entry in self.expected if entry[1] for value in entry[2] if abs(value) == 31)
+        lookback = self.block.dsp.settings.data_lookback
+        outputs = []
+        sent = []
+        for cycle in range(self.cycles - settle, self.cycles):
+            check, fec_valid, fec = self.expected[cycle]
+            if not fec_valid:
+                continue
+            word = cycle - LATENCY - 2 - lookback
+            symbols = self.link.sent.get(word)
+            if symbols is None:
+                continue
+            for k in range(4):
+                outputs.append((fec[k], fec[4 + k], fec[8 + k], fec[12 + k]))
+                sent.append(symbols[4 * k:4 * k + 4])
+        result = decision_errors(outputs, sent)
+        datapath = self.block.dsp.datapath
+        weights = datapath.lo_loop.weights
+        return {
+            "cycles": self.cycles,
+            "valid": valid,
+            "saturated": saturated / max(1, 16 * valid),
+            "errors": None if result is None else result[0],
+            "swaps": datapath.lo_loop.swaps,
+            "reloads": datapath.mimo_update.reloads,
+            "collisions": self.block.dsp.collisions,
+            "weight_a": abs(complex(weights[0], weights[1])) / 16384.0,
+            "weight_b": abs(complex(weights[2], weights[3])) / 16384.0,
+        }
+
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        for line in lines:
+            handle.write(line)
+            handle.write("\n")
+
+
+def stream_lines(lines):
+    for word, valid, reset_pin in lines:
+        yield "%034x" % (model.pack_word(word) | valid << 128 | reset_pin << 129)
+
+
+# REGISTER SETS
+def base_registers(**fields):
+    settings = dict(dc_shift=8, agc_shift=14, lo_shift=7, mimo_shift=7, start_words=1,
+                    collapse_window=2, null_words=2)
+    settings.update(fields)
+    return model.registers_with(**settings)
+
+
+def offset_for(data_lookback, tone_lookback):
+    return data_lookback - tone_lookback - 1
+
+
+# CASES
+def case_workload(update_samples):
+    case = Case("workload", 14000, 417, 2345, 101, update_samples)
+    registers = base_registers(data_lookback=200, tone_lookback=120)
+    case.start(registers)
+    case.set_channel(0, Channel.drawn(random.Random(1101)))
+    case.set_tone(0, Tone(b_fraction=0.3, offset=offset_for(200, 120)))
+    return case
+
+
+def case_port_down(update_samples):
+    case = Case("port_down", 13000, 120, 1234, 102, update_samples)
+    case.start(base_registers(data_lookback=300, tone_lookback=100))
+    case.set_channel(0, Channel.drawn(random.Random(1102)))
+    case.set_tone(0, Tone(b_fraction=0.6, offset=offset_for(300, 100)))
+    case.drop("data", 3000, 5000)
+    case.drop("tone", 7000, 9000)
+    case.drop("data", 10500, 11510)
+    case.drop("tone", 10510, 11500)
+    return case
+
+
+def case_reset_each(update_samples):
+    case = Case("reset_each", 20000, 700, 4321, 103, update_samples)
+    registers = base_registers(data_lookback=100, tone_lookback=40)
+    case.start(registers)
+    case.set_channel(0, Channel.drawn(random.Random(1100)))
+    case.set_tone(0, Tone(b_fraction=0.2, offset=offset_for(100, 40)))
+
+    # dsp reset after one and after two updates
+    case.hold_reset("dsp", 2500, 8)
+    case.program(case.cfg_line(4500), registers)
+    case.hold_reset("dsp", 5500, 8)
+
+    # tone reset after two and after three updates
+    case.hold_reset("tone", 8000, 8)
+    case.program(case.cfg_line(10000), registers)
+    case.hold_reset("tone", 11000, 8)
+
+    # cfg reset, reprogrammed from the first cycle after the reset ends
+    line = case.cfg_line(13000)
+    case.hold_reset("cfg", line, 4)
+    case.program(line + 6, registers)
+    case.update(case.cfg_line(14500))
+    line = case.cfg_line(16000)
+    case.hold_reset("cfg", line, 4)
+    case.program(line + 6, registers)
+    return case
+
+
+def case_reset_together(update_samples):
+    case = Case("reset_together", 14000, 850, 3111, 104, update_samples)
+    registers = base_registers(data_lookback=64, tone_lookback=200)
+    case.start(registers)
+    case.set_channel(0, Channel.drawn(random.Random(1104)))
+    case.set_tone(0, Tone(b_fraction=0.45, offset=offset_for(64, 200)))
+
+    # all three at their minimum length together
+    case.hold_reset("dsp", 3000, 4)
+    case.hold_reset("tone", 3000, 4)
+    line = case.cfg_line(3000)
+    case.hold_reset("cfg", line, 4)
+    case.program(line + 6, registers)
+
+    # overlapping: tone inside the dsp fill, cfg inside both
+    case.hold_reset("dsp", 6000, 4)
+    case.hold_reset("tone", 6200, 4)
+    line = case.cfg_line(6300)
+    case.hold_reset("cfg", line, 4)
+    case.program(line + 6, registers)
+
+    # cfg reset while an update crosses to the dsp domain
+    changed = base_registers(data_lookback=64, tone_lookback=200, mimo_shift=6, lo_shift=6)
+    line = case.program(case.cfg_line(9000), changed)
+    case.hold_reset("cfg", line, 4)
+    case.program(line + 6, registers)
+
+    # tone before dsp, both at minimum length, while cfg shifts
+    case.hold_reset("tone", 11500, 4)
+    case.hold_reset("dsp", 11502, 4)
+    case.shift_in(case.cfg_line(11490), registers)
+    return case
+
+
+def case_ring_update(update_samples):
+    case = Case("ring_update", 14000, 250, 1777, 105, update_samples)
+    registers = base_registers(data_lookback=150, tone_lookback=60)
+    case.start(registers)
+    case.set_channel(0, Channel.drawn(random.Random(1105)))
+    case.set_tone(0, Tone(b_fraction=0.35, offset=offset_for(150, 60)))
+
+    steps = base_registers(data_lookback=150, tone_lookback=60, mimo_shift=6, lo_shift=6,
+                           slicer_amplitude=18, agc_shift=13)
+    case.program(case.cfg_line(3000), steps)
+    lookbacks = base_registers(data_lookback=210, tone_lookback=120, mimo_shift=6, lo_shift=6,
+                               slicer_amplitude=18, agc_shift=13)
+    case.program(case.cfg_line(5000), lookbacks)
+    frozen = base_registers(data_lookback=210, tone_lookback=120, agc_target=80,
+                            adapt_enable=0x2F, dc_shift=7)
+    case.program(case.cfg_line(7000), frozen)
+    scaled = base_registers(data_lookback=210, tone_lookback=120, agc_target=80, mix_shift=9,
+                            null_shift=5, collapse_window=1, null_words=1)
+    case.program(case.cfg_line(9000), scaled)
+
+    # update without a new chain, then shift with update held high
+    case.update(case.cfg_line(10000))
+    line = case.shift_in(case.cfg_line(11000), base_registers(data_lookback=210, tone_lookback=120))
+    for shifting in range(case.cfg_line(11000), line):
+        case.cfg[shifting][2] = 1
+    case.update(line + 4)
+    return case
+
+
+def case_span(name, update_samples, tone_phase, cfg_phase, seed, first, second):
+    case = Case(name, 14000, tone_phase, cfg_phase, seed, update_samples)
+    case.start(base_registers(data_lookback=first[0], tone_lookback=first[1]))
+    case.set_channel(0, Channel.drawn(random.Random(seed + 1000)))
+    case.set_tone(0, Tone(b_fraction=0.25, offset=offset_for(*first)))
+    switch = 7000
+    case.program(case.cfg_line(switch) - 19, base_registers(data_lookback=second[0],
+                                                              tone_lookback=second[1]))
+    case.set_tone(switch, Tone(b_fraction=0.25, offset=offset_for(*second)))
+    return case
+
+
+def case_span_positive(update_samples):
+    return case_span("span_positive", update_samples, 300, 2468, 106, (514, 4), (514, 3))
+
+
+def case_span_negative(update_samples):
+    return case_span("span_negative", update_samples, 999, 3579, 107, (0, 511), (0, 510))
+
+
+def case_tone_split(update_samples):
+    case = Case("tone_split", 14000, 650, 1357, 108, update_samples)
+    case.start(base_registers(data_lookback=20, tone_lookback=10))
+    case.set_channel(0, Channel.drawn(random.Random(1108)))
+    offset = offset_for(20, 10)
+    for step, ratio_db in enumerate((0, -10, -20, -30, -40)):
+        case.set_tone(step * 2000 + (1000 if step else 0),
+                      Tone(b_fraction=b_fraction_for_ratio(ratio_db), snr_db=20.0, offset=offset))
+
+    # reset with the tone wholly in copy B
+    case.hold_reset("dsp", 10500, 8)
+    case.set_tone(10505, Tone(b_fraction=1.0, snr_db=20.0, offset=offset))
+    return case
+
+
+def case_mimo_start(update_samples):
+    case = Case("mimo_start", 12000, 450, 2222, 109, update_samples)
+    case.start(base_registers(data_lookback=40, tone_lookback=30))
+    rotated = Channel(rotation=math.pi / 4, phase=math.pi / 2)
+    case.set_channel(0, rotated)
+    case.set_tone(0, Tone(b_fraction=0.0, offset=offset_for(40, 30)))
+
+    # one tributary on both polarizations forces a collapse, then independent again
+    case.set_channel(5000, Channel(rotation=math.pi / 4, phase=math.pi / 2, same_symbols=True))
+    case.set_channel(6500, rotated)
+    return case
+
+
+def case_saturation(update_samples):
+    case = Case("saturation", 9000, 900, 4111, 110, update_samples)
+    case.start(base_registers(data_lookback=30, tone_lookback=5, slicer_amplitude=31))
+    case.set_channel(0, Channel.drawn(random.Random(1110), amplitude=80.0, noise=10.0))
+    case.set_tone(0, Tone(b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
+    return case
+
+
+def case_valid_gaps(update_samples):
+    case = Case("valid_gaps", 12000, 1, 2003, 111, update_samples)
+    case.start(base_registers(data_lookback=50, tone_lookback=300))
+    case.set_channel(0, Channel.drawn(random.Random(1111)))
+    case.set_tone(0, Tone(b_fraction=0.5, offset=offset_for(50, 300)))
+    rng = random.Random(1211)
+    for port in ("data", "tone"):
+        line = 800
+        while line < case.cycles - 500:
+            line += rng.randrange(1, 400)
+            gap = rng.choice((1, 2, 3, 5, 17, 31, 33, 60, 200))
+            case.drop(port, line, min(line + gap, case.cycles))
+            line += gap
+    return case
+
+
+CASES = (
+    case_workload,
+    case_port_down,
+    case_reset_each,
+    case_reset_together,
+    case_ring_update,
+    case_span_positive,
+    case_span_negative,
+    case_tone_split,
+    case_mimo_start,
+    case_saturation,
+    case_valid_gaps,
+)
+
+
+def build(name=None, update_samples=2):
+    for maker in CASES:
+        case = maker(update_samples)
+        if name is None or case.name in name:
+            yield case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
+    parser.add_argument("--update-samples", type=int, default=2)
+    parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--output", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+
+    total = 0.0
+    for case in build(arguments.only, arguments.update_samples):
+        started = time.time()
+        case.run()
+        if case.name == "workload":
+            case.throughput_window()
+        case.write(arguments.output / case.name)
+        elapsed = time.time() - started
+        total += elapsed
+        figures = case.summary()
+        errors = "n/a" if figures["errors"] is None else "%.5f" % figures["errors"]
+        print("%-15s cycles %6d  valid %6d  errors %s  saturated %.4f  swaps %d  reloads %d  "
+              "|wA| %.3f  |wB| %.3f  collisions %d  %.1f s"
+              % (case.name, figures["cycles"], figures["valid"], errors, figures["saturated"],
+                 figures["swaps"], figures["reloads"], figures["weight_a"], figures["weight_b"],
+                 figures["collisions"], elapsed))
+        if case.name == "workload":
+            print("%-15s throughput window %d to %d" % ("", case.workload[0], case.workload[1]))
+    print("total %.1f s" % total)
+
+
+if __name__ == "__main__":
+    main()
