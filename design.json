@@ -14,6 +14,8 @@
     "rtl/input_stage.sv",
     "rtl/config_ring.sv",
     "rtl/config_copy.sv",
+    "rtl/booth_rows.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/tone_condition.sv",
     "rtl/lo_loop.sv",
     "rtl/mixer.sv",

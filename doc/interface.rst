@@ -335,11 +335,11 @@ holds its own copy of the settings, and the tone domain holds none.
      - [3:0]
      - 0x06
      - tone conditioning
-     - DC mean step, 1 to 15
+     - DC mean step, 0 to 15
    * - 1
      - ``agc_shift``
      - [4:0]
-     - 0x10
+     - 0x0C
      - tone conditioning
      - gain step
    * - 2
@@ -582,8 +582,9 @@ accepts a transfer while the logic behind it is in reset.
      - ``ring_shift`` and ``ring_update`` sampled at the third ``cfg_clk`` edge
        after the pin rises
      - The chain and the shadows take their reset values and ``ring_out`` shows
-       0x3F. The dsp copy keeps its values until the update that the cfg domain
-       makes after the reset, which loads the reset values. Traffic goes on.
+       0x3F. The update flag clears, so a dsp copy that sees it change loads the
+       reset values during the reset. The automatic update after the reset loads
+       them again. Traffic goes on.
 
 A dsp reset returns every dsp register to its reset value, so the first paired
 word after it is handled from the reset state whatever came before. The
@@ -595,11 +596,10 @@ table and the order of the releases is free. The dsp copy ends with the reset
 values in every order. The tone read counter is seeded once the dsp domain is out
 of reset and the tone fill is complete.
 
-The cfg domain's reset ends two ``cfg_clk`` cycles after the pin rises. The
-specification does not say whether a transfer sampled at the second edge is
-accepted. The update that follows a cfg reset counts as an update for the
-four-cycle spacing rule, and the specification does not fix its cycle beyond
-following the end of the reset.
+The cfg domain's reset ends at the third ``cfg_clk`` edge after the pin rises.
+That edge makes the automatic update, and a ``ring_update`` sampled at the same
+edge gives one toggle for both. The next ``ring_update`` keeps the four-cycle
+spacing from the automatic one.
 
 Test modes
 ----------

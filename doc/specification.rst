@@ -172,10 +172,13 @@ the tone age ``Lt`` or ``Lt - 1``. This is the residual that the requirements
 accept.
 
 The relative alignment is ``Ld - Lt`` words and spans -511 to +511. Each read uses the lookback in force in the cycle in which its address is issued.
-The paths above issue their reads in different cycles, so the words aligned just
-after a change are not well defined. When a load of the dsp copy changes ``Ld`` or
-``Lt`` at edge ``e`` (new values in force from cycle ``e``), the words aligned in
-cycles ``e`` to ``e + 5`` are therefore not ok, whatever their markers say.
+The path that fills the read register for cycle ``a`` is chosen by the lookback in
+force in cycle ``a - 2``. On the data extension path that is the read issued in cycle
+``a - 5``, under the lookback of that cycle, and on the early tone path the read
+issued in cycle ``a - 3``. So after a change that crosses from one path to another,
+a word or two can be a neighbour of the intended one. They are still whole words
+and are judged by their markers. A read issued while the dsp domain is in reset, or
+through the bypass when no ring read was issued, delivers a marker.
 
 Tone conditioning
 -----------------
@@ -380,16 +383,16 @@ alone.
 The dsp domain synchronizes the flag with two flops and keeps the previous
 synchronized value in a third. At the dsp edge at which the second and third differ,
 the dsp copy takes the shadows, so the new values are in force from the next cycle.
-While the dsp domain is in reset the third flop follows the second, so no change is
-seen, and the dsp copy takes the shadows at the edge that ends the dsp reset
-instead. No ``ring_update`` may be sampled in the 20 dsp cycles before a dsp reset
-ends, so that the shadows are stable for that load. The shadows must not change while a load can be in progress, so two
+While the dsp domain is in reset its copy holds the reset values. The copy takes
+the shadows at the edge that ends the dsp reset, and that load is not synchronized,
+so no ``ring_update`` may be sampled in the 20 dsp cycles before a dsp reset ends. The shadows must not change while a load can be in progress, so two
 ``ring_update`` cycles are at least four ``cfg_clk`` cycles apart. A cfg reset
 returns the chain, the shadows and the flag to their reset values (flag 0). The
 first cfg edge after the reset ends (the third rising edge after the pin rises)
-copies the chain into the shadows and toggles the flag, as a ``ring_update`` would.
-``ring_shift`` and ``ring_update`` are first taken at the fourth edge, and the next
-``ring_update`` keeps the four-cycle spacing from the automatic one. The dsp copy
+toggles the flag, as a ``ring_update`` would, while the shadows hold their reset
+values. ``ring_shift`` and ``ring_update`` are taken from that edge on. A
+``ring_update`` at that edge gives one toggle for both, and a later one keeps the
+four-cycle spacing from the automatic update. The dsp copy
 loads whenever it sees the flag change, so it may load the reset values once during
 a cfg reset and loads them again after it. Every domain ends up with the reset
 values whatever number of updates came before.
@@ -410,7 +413,7 @@ values whatever number of updates came before.
    * - 1
      - ``agc_shift``
      - [4:0]
-     - 16
+     - 12
      - gain step
    * - 2
      - ``agc_target``
@@ -493,6 +496,39 @@ values whatever number of updates came before.
      - 0x3F
      - bit 0 DC, 1 gain, 2 LO loop, 3 LO null guard, 4 MIMO, 5 collapse guard
 
+Each unit takes a setting in a fixed cycle of the word, counted from the cycle ``a``
+in which the word is aligned, and uses the value in force in that cycle. The cycles
+are those of the pipeline registers in which the settings act, so a word that is in
+the pipeline during a load of the dsp copy can use the old values in its early
+stages and the new ones in its later stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Taken in cycle
+   * - ``dc_shift``, DC enable
+     - ``a + 2``
+   * - ``agc_target``, ``agc_shift``
+     - ``a + 6``
+   * - gain enable, ``null_shift``
+     - ``a + 7``
+   * - ``mix_shift``
+     - ``a + 8``
+   * - ``lo_shift``
+     - ``a + 9``
+   * - LO loop enable, LO null guard enable, ``null_words``
+     - ``a + 10``
+   * - ``slicer_amplitude``
+     - ``a + 14``
+   * - ``mimo_shift``, ``start_words``, ``collapse_window``
+     - ``a + 16``
+   * - MIMO enable, collapse guard enable
+     - ``a + 17``
+
+The lookbacks are taken in the cycle in which a read is issued (see Rings and
+alignment), and ``idle_threshold`` and ``gate_enable`` in every cycle.
+
 Idle gating
 -----------
 
@@ -517,7 +553,7 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset. In test mod
 the synchronizers are bypassed from the pins.
 
 Each ring-writing domain ends its reset with a marker fill. While the synchronized reset is
-asserted the rings are not written and the write pointer holds 0. After it is
+asserted the write pointer holds 0 and slot 0 is written with markers. After it is
 released, the write pointer counts from 0 and writes markers for 512
 cycles while the input port is ignored. The domain's reset ends after the fill. The
 first port word accepted is the one sampled at the 514th rising edge of the
@@ -545,8 +581,8 @@ sequenced while it is held in reset.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - at the third ``cfg_clk`` edge after the pin rises (automatic update)
-     - the dsp copy keeps its values until the update after the reset loads the
-       reset values
+     - the dsp copy ends on the reset values (it may load them once during the reset
+       and loads them again after the automatic update)
 
 A dsp reset returns every dsp register to its reset value: gain 1.0, weights
 ``(1, 0)``, MIMO identity in the complex X phase, DC means 0, idle counter 0. The

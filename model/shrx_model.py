@@ -23,7 +23,7 @@ PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 REGISTERS = (
     ("dc_shift", 0x0F, 6),
-    ("agc_shift", 0x1F, 16),
+    ("agc_shift", 0x1F, 12),
     ("agc_target", 0xFF, 64),
     ("lo_shift", 0x1F, 8),
     ("mix_shift", 0x1F, 10),
@@ -185,8 +185,10 @@ class ToneCondition:
         self.gain = 256
         self.sums = None            # cycle a+1
         self.centred = None         # cycle a+2
+        self.pending = None         # cycle a+2, sums whose mean update is still to be made
         self.scaled = [None, None, None]   # cycles a+3 to a+5
         self.power = [None, None]   # cycles a+6 and a+7
+        self.gain_step = 0          # cycle a+7
 
     @property
     def tone(self):
@@ -204,10 +206,14 @@ class ToneCondition:
 
         # gain correction, cycle a+7
         gain = self.gain
-        power = self.power[1]
-        if power is not None and settings.agc_enable:
-            gain_next = gain + (((settings.agc_target << 10) - power) >> settings.agc_shift)
+        if self.power[1] is not None and settings.agc_enable:
+            gain_next = gain + self.gain_step
             self.gain = 0 if gain_next < 0 else (4095 if gain_next > 4095 else gain_next)
+
+        # The target and the step are taken in cycle a+6, where the RTL shifts the power error.
+        power = self.power[0]
+        if power is not None:
+            self.gain_step = ((settings.agc_target << 10) - power) >> settings.agc_shift
 
         # power, cycle a+5
         tone = self.scaled[2]
@@ -223,6 +229,13 @@ class ToneCondition:
         else:
             scaled_next = tuple(saturate((value * gain + 128) >> 8, 511) for value in centred)
 
+        # DC mean update, cycle a+2, where the RTL shifts the distance from the mean
+        pending = self.pending
+        if pending is not None and settings.dc_enable:
+            mean = self.mean
+            shift = settings.dc_shift
+            self.mean = tuple(mean[i] + (((pending[i] << 8) - mean[i]) >> shift) for i in range(4))
+
         # DC removal, cycle a+1
         sums = self.sums
         if sums is None:
@@ -230,9 +243,7 @@ class ToneCondition:
         else:
             mean = self.mean
             centred_next = tuple(saturate(sums[i] - (mean[i] >> 8), 511) for i in range(4))
-            if settings.dc_enable:
-                shift = settings.dc_shift
-                self.mean = tuple(mean[i] + (((sums[i] << 8) - mean[i]) >> shift) for i in range(4))
+        self.pending = sums
 
         # word sums, cycle a
         if word_ok:
@@ -280,19 +291,18 @@ class LoLoop:
         guard = settings.lo_enable and settings.null_enable and settings.null_words != 0
         count = self.null_count if guard else 0
         if late is not None:
-            tone_late, start_weights, lo, word_power = late
+            tone_late, start_weights, lo, word_power, null_shift, shift = late
             lo_re, lo_im = lo
             square = (lo_re * lo_re + lo_im * lo_im) >> 6
             self.power_recent = square
             if settings.lo_enable:
-                null = (square << settings.null_shift) < (word_power >> 6)
+                null = (square << null_shift) < (word_power >> 6)
                 if guard and null and count + 1 >= 16 * settings.null_words:
                     self.weights = (-weights[2], weights[3], weights[0], -weights[1])
                     count = 0
                     self.swaps += 1
                 else:
                     a_re, a_im, b_re, b_im = tone_late
-                    shift = settings.lo_shift
                     gradient = (
                         lo_re * a_re + lo_im * a_im - ((power_used * start_weights[0]) >> 8),
                         lo_im * a_re - lo_re * a_im - ((power_used * start_weights[1]) >> 8),
@@ -316,11 +326,17 @@ class LoLoop:
             real = wa_re * a_re - wa_im * a_im + wb_re * b_re - wb_im * b_im
             imaginary = wa_re * a_im + wa_im * a_re + wb_re * b_im + wb_im * b_re
             lo = (saturate((real + 8192) >> 14, 2047), saturate((imaginary + 8192) >> 14, 2047))
-            combined = (tone_early, start_weights, lo, tone_power)
+            # The null threshold is formed in cycle a+7, beside the tone power.
+            combined = (tone_early, start_weights, lo, tone_power, settings.null_shift)
+
+        # The step is taken in cycle a+9, where the RTL shifts the gradient.
+        middle = stage[3]
+        if middle is not None:
+            middle = middle + (settings.lo_shift,)
 
         # weights of cycle a+5
         entry = None if tone is None else (tone, weights)
-        self.stage = [entry, stage[0], combined, stage[2], stage[3]]
+        self.stage = [entry, stage[0], combined, stage[2], middle]
 
 
 # MIXER
@@ -343,8 +359,7 @@ class Mixer:
         if late is None:
             mixed_next = None
         else:
-            (lo_re, lo_im), word = late
-            shift = settings.mix_shift
+            (lo_re, lo_im), word, shift = late
             rounding = (1 << (shift - 1)) if shift else 0
             mixed = []
             for k in range(4):
@@ -365,7 +380,8 @@ class Mixer:
         else:
             if delayed is None:
                 raise AssertionError("LO without its data word")
-            product_next = (lo, delayed)
+            # The shift is taken in cycle a+8 with the rounding term of the product trees.
+            product_next = (lo, delayed, settings.mix_shift)
 
         self.mixed = mixed_next
         self.product = [product_next, self.product[0]]
@@ -478,11 +494,16 @@ class MimoUpdate:
                 errors.append(saturate(decision - value, 127))
             signs = (y[0] >= 0, y[1] >= 0, y[2] >= 0, y[3] >= 0)
             entry = (errors, mixed, signs)
-        self.stage = [entry, self.stage[0], self.stage[1]]
+
+        # The step and the phase limits are taken in cycle m+5, where the RTL shifts and selects.
+        middle = self.stage[1]
+        if middle is not None:
+            middle = middle + (settings.mimo_shift, settings.start_words, settings.collapse_window)
+        self.stage = [entry, self.stage[0], middle]
 
     def _accumulate(self, late, settings):
-        errors, mixed, signs = late
-        limit = 256 * settings.start_words
+        errors, mixed, signs, mimo_shift, start_words, collapse_window = late
+        limit = 256 * start_words
         if self.phase == COMPLEX_X and self.phase_count >= limit:
             self.phase = COMPLEX_Y
             self.phase_count = 0
@@ -492,7 +513,7 @@ class MimoUpdate:
 
         # collapse guard
         agree = None
-        if self.phase != COMPLEX_X and settings.collapse_enable and settings.collapse_window:
+        if self.phase != COMPLEX_X and settings.collapse_enable and collapse_window:
             equal = self.equal
             opposite = self.opposite
             for pair, (i, j) in enumerate(PAIRS):
@@ -501,7 +522,7 @@ class MimoUpdate:
                 else:
                     equal[pair] = False
             self.window_count += 1
-            if self.window_count >= 16 * settings.collapse_window:
+            if self.window_count >= 16 * collapse_window:
                 found = [equal[pair] or opposite[pair] for pair in range(6)]
                 if any(found):
                     agree = found
@@ -522,7 +543,7 @@ class MimoUpdate:
             self.reloads += 1
         else:
             sums = self._sums(errors, mixed)
-            shift = settings.mimo_shift
+            shift = mimo_shift
             if self.phase == FREE:
                 for index in range(16):
                     c[index] = saturate(c[index] + ((sums[index] << 8) >> shift), 524287)
@@ -661,11 +682,12 @@ class CfgSide:
             self.synchronizer = [0, 0]
             self.determined = True
         in_reset = not self.synchronizer[1]
-        # The flag holds through the reset and toggles once at the first edge after it, so the
-        # fast domains load the reset values exactly once whatever the flag was.
+        # The flag clears in reset and toggles once at the first edge after it, so the fast
+        # domains end on the reset values whatever the flag was.
         if in_reset:
             self.chain = list(RESET_REGISTERS)
             self.shadows = RESET_REGISTERS
+            self.flag = 0
             self.pending = 1
         else:
             toggle = self.pending

@@ -1,0 +1,113 @@
+// Register ring of eighteen bytes on the cfg clock, its shadow registers and their dsp copy.
+module config_ring (
+  input  logic       cfg_clock,
+  input  logic       cfg_reset_n,       // from the reset synchronizer
+  input  logic [7:0] ring_in,
+  input  logic       ring_shift,
+  input  logic       ring_update,
+  output logic [7:0] ring_out,
+  input  logic       dsp_clock,         // dsp free branch
+  input  logic       dsp_reset,
+  input  logic       dsp_reset_release,
+  output logic [3:0] dc_shift,
+  output logic [4:0] agc_shift,
+  output logic [7:0] agc_target,
+  output logic [4:0] lo_shift,
+  output logic [4:0] mix_shift,
+  output logic [4:0] mimo_shift,
+  output logic [4:0] slicer_amplitude,
+  output logic [7:0] data_lookback_low,
+  output logic [1:0] data_lookback_high,
+  output logic [7:0] tone_lookback_low,
+  output logic       tone_lookback_high,
+  output logic [7:0] start_words,
+  output logic [7:0] collapse_window,
+  output logic [7:0] null_words,
+  output logic [3:0] null_shift,
+  output logic [7:0] idle_threshold,
+  output logic       gate_enable,
+  output logic [5:0] adapt_enable
+);
+
+  // REGISTER TABLE
+  // Register i sits at [8i+7:8i], so register 0 is the last byte in each list.
+  localparam logic [143:0] RESET_VALUE = {
+    8'h3F, 8'd1, 8'd32, 8'd4, 8'd16, 8'd8, 8'd32, 8'd0, 8'd3,
+    8'd0, 8'd0, 8'd16, 8'd12, 8'd10, 8'd8, 8'd64, 8'd12, 8'd6
+  };
+
+  localparam logic [143:0] USED_BITS = {
+    8'h3F, 8'h01, 8'hFF, 8'h0F, 8'hFF, 8'hFF, 8'hFF, 8'h01, 8'hFF,
+    8'h03, 8'hFF, 8'h1F, 8'h1F, 8'h1F, 8'h1F, 8'hFF, 8'h1F, 8'h0F
+  };
+
+  // CHAIN AND SHADOWS
+  logic [143:0] chain;
+  logic [143:0] shadow;
+  logic         update_flag;
+  logic         restart;       // first cycle after the cfg reset
+  logic         update;
+
+  assign update = restart || (ring_update && !ring_shift);
+
+  always_ff @(posedge cfg_clock) begin
+    if (!cfg_reset_n) begin
+      chain <= RESET_VALUE;
+      shadow <= RESET_VALUE;
+      restart <= 1'b1;
+    end else begin
+      if (ring_shift) begin
+        chain <= {chain[135:0], ring_in};
+      end else if (ring_update) begin
+        shadow <= chain & USED_BITS;
+      end
+      restart <= 1'b0;
+    end
+  end
+
+  // The flag clears in reset, so it is known after power-up, and toggles once after the reset. A dsp copy
+  // that sees the clear loads the reset shadows, and the toggle loads them again.
+  always_ff @(posedge cfg_clock) begin
+    if (!cfg_reset_n) begin
+      update_flag <= 1'b0;
+    end else if (update) begin
+      update_flag <= !update_flag;
+    end
+  end
+
+  assign ring_out = chain[143:136];
+
+  // DSP COPY
+  logic [143:0] settings;
+
+  config_copy #(
+    .RESET_VALUE (RESET_VALUE)
+  ) u_config_copy (
+    .clock         (dsp_clock),
+    .reset         (dsp_reset),
+    .reset_release (dsp_reset_release),
+    .update_flag   (update_flag),
+    .shadow        (shadow),
+    .settings      (settings)
+  );
+
+  assign dc_shift = settings[8*0 +: 4];
+  assign agc_shift = settings[8*1 +: 5];
+  assign agc_target = settings[8*2 +: 8];
+  assign lo_shift = settings[8*3 +: 5];
+  assign mix_shift = settings[8*4 +: 5];
+  assign mimo_shift = settings[8*5 +: 5];
+  assign slicer_amplitude = settings[8*6 +: 5];
+  assign data_lookback_low = settings[8*7 +: 8];
+  assign data_lookback_high = settings[8*8 +: 2];
+  assign tone_lookback_low = settings[8*9 +: 8];
+  assign tone_lookback_high = settings[8*10 +: 1];
+  assign start_words = settings[8*11 +: 8];
+  assign collapse_window = settings[8*12 +: 8];
+  assign null_words = settings[8*13 +: 8];
+  assign null_shift = settings[8*14 +: 4];
+  assign idle_threshold = settings[8*15 +: 8];
+  assign gate_enable = settings[8*16 +: 1];
+  assign adapt_enable = settings[8*17 +: 6];
+
+endmodule
