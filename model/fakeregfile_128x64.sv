@@ -14,9 +14,6 @@ module fakeregfile_128x64 (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // A read within this time of a write to its address, in either order, returns the inverted word.
-  localparam realtime WINDOW = 0.1ns;
-
   logic [63:0] memory [128];
   realtime     written_at [128];
   realtime     read_at;
@@ -35,7 +32,7 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       memory[waddr_in] = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       written_at[waddr_in] = $realtime;
-      if (read_address == waddr_in && $realtime - read_at <= WINDOW) begin
+      if (read_address == waddr_in && $realtime - read_at <= 0.1) begin
         rdata_out <= ~memory[waddr_in];
       end
     end
@@ -46,7 +43,8 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       read_address = raddr_in;
       read_at = $realtime;
-      if ($realtime - written_at[raddr_in] <= WINDOW) begin
+      // A read within 100 ps of a write to its address, in either order, returns the inverted word.
+      if ($realtime - written_at[raddr_in] <= 0.1) begin
         rdata_out <= ~memory[raddr_in];
       end else begin
         rdata_out <= memory[raddr_in];

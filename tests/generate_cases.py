@@ -474,7 +474,7 @@ def case_span_negative(update_samples):
 
 
 def case_tone_split(update_samples):
-    case = Case("tone_split", 14000, 650, 1357, 108, update_samples)
+    case = Case("tone_split", 16000, 650, 1357, 108, update_samples)
     case.start(base_registers(data_lookback=20, tone_lookback=10))
     case.set_channel(0, Channel.drawn(random.Random(1108)))
     offset = offset_for(20, 10)
@@ -485,6 +485,10 @@ def case_tone_split(update_samples):
     # reset with the tone wholly in copy B
     case.hold_reset("dsp", 10500, 8)
     case.set_tone(10505, Tone(b_fraction=1.0, snr_db=20.0, offset=offset))
+
+    # the same reset with the null guard stopped leaves the LO near zero
+    case.program(case.cfg_line(12600), base_registers(data_lookback=20, tone_lookback=10, null_words=0))
+    case.hold_reset("dsp", 13300, 8)
     return case
 
 
@@ -503,9 +507,12 @@ def case_mimo_start(update_samples):
 
 def case_saturation(update_samples):
     case = Case("saturation", 9000, 900, 4111, 110, update_samples)
-    case.start(base_registers(data_lookback=30, tone_lookback=5, slicer_amplitude=31))
+    case.start(base_registers(data_lookback=30, tone_lookback=5, slicer_amplitude=31, agc_target=200))
     case.set_channel(0, Channel.drawn(random.Random(1110), amplitude=80.0, noise=10.0))
     case.set_tone(0, Tone(b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
+
+    # a tone step that the gain has not followed yet saturates the conditioned tone
+    case.set_tone(4500, Tone(amplitude=110.0, b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
     return case
 
 
