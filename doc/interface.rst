@@ -347,7 +347,7 @@ holds its own copy of the settings, and the tone domain holds none.
      - [7:0]
      - 0x40
      - tone conditioning
-     - target of the tone power ``P_T`` in units of 1024
+     - target of the tone power ``P_T`` in units of 64
    * - 3
      - ``lo_shift``
      - [4:0]
@@ -357,7 +357,7 @@ holds its own copy of the settings, and the tone domain holds none.
    * - 4
      - ``mix_shift``
      - [4:0]
-     - 0x0A
+     - 0x08
      - mixer
      - mixer output scale
    * - 5
@@ -588,7 +588,7 @@ accepts a transfer while the logic behind it is in reset.
 
 A dsp reset returns every dsp register to its reset value, so the first paired
 word after it is handled from the reset state whatever came before. The
-adaptive state restarts with gain 1.0, LO weights (1, 0), the MIMO identity in
+adaptive state restarts with gain 1/4, LO weights (1, 0), the MIMO identity in
 the complex X phase and DC means at 0.
 
 When the resets are asserted together, each domain follows its own row of the

@@ -193,18 +193,23 @@ samples of each tone copy.
       C = sat10(S - (M >>> 8))
       if ok and dc_enable:  M <= M + (((S <<< 8) - M) >>> dc_shift)
 
-* One gain ``G`` (12-bit unsigned, 256 = 1.0, reset 256) for both copies::
+* One gain ``G`` (10-bit unsigned, 256 = 1.0, reset 64) for both copies::
 
-      T = sat10((C * G + 128) >>> 8)
+      T = sat8((C * G + 128) >>> 8)
 
 * The gain follows the power of both copies::
 
-      P_T = TA.I^2 + TA.Q^2 + TB.I^2 + TB.Q^2            (21-bit unsigned)
-      if ok and agc_enable:  G <= satu12(G + (((agc_target <<< 10) - P_T) >>> agc_shift))
+      P_T = TA.I^2 + TA.Q^2 + TB.I^2 + TB.Q^2            (16-bit unsigned)
+      if ok and agc_enable:  G <= satu10(G + (((agc_target <<< 6) - P_T) >>> agc_shift))
 
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat10``
-saturates to -511..+511 and ``satu12`` to 0..4095. A gain per copy would lift a
-copy that holds almost no tone to full scale, so one gain serves both.
+saturates to -511..+511, ``sat8`` to -127..+127 and ``satu10`` to 0..1023. A gain
+per copy would lift a copy that holds almost no tone to full scale, so one gain
+serves both.
+
+The default target of 4096 puts ``|T|`` near 64, which leaves 6 dB of headroom in
+the 8-bit parts. The reset gain of 1/4 brings a tone of about 48 per sample close
+to that level from the first word.
 
 Timing in dsp cycles, for the word aligned in cycle ``a``:
 
@@ -220,21 +225,25 @@ LO loop
 -------
 
 The LO estimate of the word is a weighted sum of the two conditioned copies, with
-complex weights ``wA`` and ``wB`` (16-bit signed parts, 16384 = 1.0, reset
+complex weights ``wA`` and ``wB`` (12-bit signed parts, 1024 = 1.0, reset
 ``wA = 1.0``, ``wB = 0``)::
 
-    LO = sat12((wA * TA + wB * TB + 8192) >>> 14)       (each part, -2047..+2047)
+    LO = sat8((wA * TA + wB * TB + 512) >>> 10)         (each part, -127..+127)
 
 The weights follow the normalized gradient (Oja's rule) that maximizes ``|LO|^2``
 and keeps ``|w|`` near 1::
 
-    p   = |LO'|^2 >>> 6                                (18-bit unsigned)
-    gA  = LO * conj(TA) - ((p * wA) >>> 8)
-    wA <= sat16(wA + (gA >>> lo_shift))                (same for B)
+    p   = |LO'|^2 >>> 6                                (9-bit unsigned)
+    gA  = LO * conj(TA) - ((p * wA) >>> 4)
+    wA <= sat12(wA + ((gA + 2^(lo_shift-1)) >>> lo_shift))      (same for B)
 
 where ``LO'`` is the LO of the most recent ok word at least two words earlier. All
-products are complex, and each part is shifted and saturated separately (sat16 is
--32767..+32767).
+products are complex, and each part is shifted and saturated separately (sat12 is
+-2047..+2047). There is no rounding term when ``lo_shift`` is 0.
+
+The step is rounded to nearest. With 10 fraction bits a step that rounds toward
+minus infinity biases every weight part by several units, which turns the LO by 9
+to 12 degrees rms in the reference model.
 
 Timing, for the word aligned in cycle ``a``:
 
@@ -365,7 +374,7 @@ Step sizes
 The steps are powers of two. Stability needs, with input power taken at the AGC
 target:
 
-* LO loop: ``2^-(lo_shift + 14) * P_T`` below 2^-2, so ``lo_shift`` of 5 or more at
+* LO loop: ``2^-(lo_shift + 10) * P_T`` below 2^-2, so ``lo_shift`` of 5 or more at
   the default target.
 * MIMO: the real step ``2^-(10 + mimo_shift)`` times ``UPDATE_SAMPLES`` times the
   input power per output below 0.29.
@@ -419,7 +428,7 @@ values whatever number of updates came before.
      - ``agc_target``
      - [7:0]
      - 64
-     - target of ``P_T`` in units of 1024
+     - target of ``P_T`` in units of 64
    * - 3
      - ``lo_shift``
      - [4:0]
@@ -428,7 +437,7 @@ values whatever number of updates came before.
    * - 4
      - ``mix_shift``
      - [4:0]
-     - 10
+     - 8
      - mixer output scale
    * - 5
      - ``mimo_shift``
@@ -584,7 +593,7 @@ sequenced while it is held in reset.
      - the dsp copy ends on the reset values (it may load them once during the reset
        and loads them again after the automatic update)
 
-A dsp reset returns every dsp register to its reset value: gain 1.0, weights
+A dsp reset returns every dsp register to its reset value: gain 1/4, weights
 ``(1, 0)``, MIMO identity in the complex X phase, DC means 0, idle counter 0. The
 first ok word after the reset is judged from reset state, so the outcome does not
 depend on what came before.

@@ -87,8 +87,8 @@ class Run:
 
     def weight_norms(self, word):
         weights = self.weights[word]
-        return (abs(complex(weights[0], weights[1])) / 16384.0,
-                abs(complex(weights[2], weights[3])) / 16384.0)
+        return (abs(complex(weights[0], weights[1])) / float(model.WEIGHT_ONE),
+                abs(complex(weights[2], weights[3])) / float(model.WEIGHT_ONE))
 
     def settled_from(self, test):
         """First word from which test(word) holds to the end."""

@@ -11,6 +11,17 @@ TONE_PERIOD = 1000
 CFG_PERIOD = 5000
 COLLISION_WINDOW = 100
 
+TONE_LIMIT = 127        # conditioned tone parts
+GAIN_LIMIT = 1023       # unsigned gain, 256 = 1.0
+GAIN_RESET = 64
+TARGET_SHIFT = 6        # agc_target in units of 64
+WEIGHT_SHIFT = 10
+WEIGHT_ONE = 1 << WEIGHT_SHIFT
+WEIGHT_LIMIT = 2047
+LO_LIMIT = 127
+POWER_SHIFT = 6         # p = |LO|^2 >>> 6
+DECAY_SHIFT = 4         # (p * w) >>> 4
+
 BYPASS = 0
 RING = 1
 EXTENSION = 2
@@ -26,7 +37,7 @@ REGISTERS = (
     ("agc_shift", 0x1F, 12),
     ("agc_target", 0xFF, 64),
     ("lo_shift", 0x1F, 8),
-    ("mix_shift", 0x1F, 10),
+    ("mix_shift", 0x1F, 8),
     ("mimo_shift", 0x1F, 12),
     ("slicer_amplitude", 0x1F, 16),
     ("data_lookback_low", 0xFF, 0),
@@ -182,7 +193,7 @@ class ToneCondition:
 
     def reset(self):
         self.mean = (0, 0, 0, 0)
-        self.gain = 256
+        self.gain = GAIN_RESET
         self.sums = None            # cycle a+1
         self.centred = None         # cycle a+2
         self.pending = None         # cycle a+2, sums whose mean update is still to be made
@@ -208,12 +219,12 @@ class ToneCondition:
         gain = self.gain
         if self.power[1] is not None and settings.agc_enable:
             gain_next = gain + self.gain_step
-            self.gain = 0 if gain_next < 0 else (4095 if gain_next > 4095 else gain_next)
+            self.gain = 0 if gain_next < 0 else min(gain_next, GAIN_LIMIT)
 
         # The target and the step are taken in cycle a+6, where the RTL shifts the power error.
         power = self.power[0]
         if power is not None:
-            self.gain_step = ((settings.agc_target << 10) - power) >> settings.agc_shift
+            self.gain_step = ((settings.agc_target << TARGET_SHIFT) - power) >> settings.agc_shift
 
         # power, cycle a+5
         tone = self.scaled[2]
@@ -227,7 +238,7 @@ class ToneCondition:
         if centred is None:
             scaled_next = None
         else:
-            scaled_next = tuple(saturate((value * gain + 128) >> 8, 511) for value in centred)
+            scaled_next = tuple(saturate((value * gain + 128) >> 8, TONE_LIMIT) for value in centred)
 
         # DC mean update, cycle a+2, where the RTL shifts the distance from the mean
         pending = self.pending
@@ -266,7 +277,7 @@ class LoLoop:
         self.swaps = 0
 
     def reset(self):
-        self.weights = (16384, 0, 0, 0)     # wA.re, wA.im, wB.re, wB.im
+        self.weights = (WEIGHT_ONE, 0, 0, 0)  # wA.re, wA.im, wB.re, wB.im
         self.power_recent = 0               # p after the words up to a-1
         self.power_previous = 0             # p after the words up to a-2
         self.null_count = 0
@@ -293,10 +304,10 @@ class LoLoop:
         if late is not None:
             tone_late, start_weights, lo, word_power, null_shift, shift = late
             lo_re, lo_im = lo
-            square = (lo_re * lo_re + lo_im * lo_im) >> 6
+            square = (lo_re * lo_re + lo_im * lo_im) >> POWER_SHIFT
             self.power_recent = square
             if settings.lo_enable:
-                null = (square << null_shift) < (word_power >> 6)
+                null = (square << null_shift) < (word_power >> POWER_SHIFT)
                 if guard and null and count + 1 >= 16 * settings.null_words:
                     self.weights = (-weights[2], weights[3], weights[0], -weights[1])
                     count = 0
@@ -304,13 +315,14 @@ class LoLoop:
                 else:
                     a_re, a_im, b_re, b_im = tone_late
                     gradient = (
-                        lo_re * a_re + lo_im * a_im - ((power_used * start_weights[0]) >> 8),
-                        lo_im * a_re - lo_re * a_im - ((power_used * start_weights[1]) >> 8),
-                        lo_re * b_re + lo_im * b_im - ((power_used * start_weights[2]) >> 8),
-                        lo_im * b_re - lo_re * b_im - ((power_used * start_weights[3]) >> 8),
+                        lo_re * a_re + lo_im * a_im - ((power_used * start_weights[0]) >> DECAY_SHIFT),
+                        lo_im * a_re - lo_re * a_im - ((power_used * start_weights[1]) >> DECAY_SHIFT),
+                        lo_re * b_re + lo_im * b_im - ((power_used * start_weights[2]) >> DECAY_SHIFT),
+                        lo_im * b_re - lo_re * b_im - ((power_used * start_weights[3]) >> DECAY_SHIFT),
                     )
-                    self.weights = tuple(saturate(weights[i] + (gradient[i] >> shift), 32767)
-                                         for i in range(4))
+                    rounding = (1 << (shift - 1)) if shift else 0
+                    self.weights = tuple(saturate(weights[i] + ((gradient[i] + rounding) >> shift),
+                                                  WEIGHT_LIMIT) for i in range(4))
                     if guard:
                         count = count + 1 if null else 0
         self.null_count = count
@@ -325,7 +337,9 @@ class LoLoop:
             wa_re, wa_im, wb_re, wb_im = start_weights
             real = wa_re * a_re - wa_im * a_im + wb_re * b_re - wb_im * b_im
             imaginary = wa_re * a_im + wa_im * a_re + wb_re * b_im + wb_im * b_re
-            lo = (saturate((real + 8192) >> 14, 2047), saturate((imaginary + 8192) >> 14, 2047))
+            half = WEIGHT_ONE >> 1
+            lo = (saturate((real + half) >> WEIGHT_SHIFT, LO_LIMIT),
+                  saturate((imaginary + half) >> WEIGHT_SHIFT, LO_LIMIT))
             # The null threshold is formed in cycle a+7, beside the tone power.
             combined = (tone_early, start_weights, lo, tone_power, settings.null_shift)
 

@@ -33,7 +33,7 @@ module config_ring (
   // Register i sits at [8i+7:8i], so register 0 is the last byte in each list.
   localparam logic [143:0] RESET_VALUE = {
     8'h3F, 8'd1, 8'd32, 8'd4, 8'd16, 8'd8, 8'd32, 8'd0, 8'd3,
-    8'd0, 8'd0, 8'd16, 8'd12, 8'd10, 8'd8, 8'd64, 8'd12, 8'd6
+    8'd0, 8'd0, 8'd16, 8'd12, 8'd8, 8'd8, 8'd64, 8'd12, 8'd6
   };
 
   localparam logic [143:0] USED_BITS = {

@@ -5,8 +5,8 @@ module mixer (
   input  logic               word_ok,
   input  logic [127:0]       data_word,
   input  logic               lo_ok,
-  input  logic signed [11:0] lo_i,
-  input  logic signed [11:0] lo_q,
+  input  logic signed [7:0]  lo_i,
+  input  logic signed [7:0]  lo_q,
   input  logic [4:0]         mix_shift,
   output logic               mix_ok,
   output logic [95:0]        mix_word
@@ -49,13 +49,13 @@ module mixer (
   assign mix_ok = ok_delay[11];
 
   // SCALE
-  // Any shift of 20 or more gives zero for every product, so the shift is limited to 20
-  // and the rounded sum fits 21 bits.
+  // Any shift of 16 or more gives zero for every product, so the shift is limited to 16
+  // and the rounded sum fits 17 bits.
   logic [4:0]         shift;
-  logic signed [20:0] round;
+  logic signed [16:0] round;
 
-  assign shift = (mix_shift > 5'd20) ? 5'd20 : mix_shift;
-  assign round = (shift == 5'd0) ? 21'sd0 : (21'sd1 <<< (shift - 5'd1));
+  assign shift = (mix_shift > 5'd16) ? 5'd16 : mix_shift;
+  assign round = (shift == 5'd0) ? 17'sd0 : (17'sd1 <<< (shift - 5'd1));
 
   // The shift travels with the word that took its rounding term, so a change of mix_shift never
   // meets a product rounded for the other value.
@@ -78,37 +78,37 @@ module mixer (
 
     // PRODUCT ROWS
     // x * conj(LO) gives real = xi * LO.i + xq * LO.q and imag = xq * LO.i - xi * LO.q.
-    logic [4:0][20:0]  real_first;
-    logic [4:0][20:0]  real_second;
-    logic [4:0][20:0]  imag_first;
-    logic [4:0][20:0]  imag_second;
-    logic [10:0][20:0] real_rows;
-    logic [10:0][20:0] imag_rows;
+    logic [4:0][16:0]  real_first;
+    logic [4:0][16:0]  real_second;
+    logic [4:0][16:0]  imag_first;
+    logic [4:0][16:0]  imag_second;
+    logic [10:0][16:0] real_rows;
+    logic [10:0][16:0] imag_rows;
 
-    booth_rows #(.MULTIPLICAND_WIDTH(12), .MULTIPLIER_WIDTH(8), .WIDTH(21)) u_real_first (
+    booth_rows #(.MULTIPLICAND_WIDTH(8), .MULTIPLIER_WIDTH(8), .WIDTH(17)) u_real_first (
       .multiplicand(lo_i), .multiplier(data_real), .rows(real_first));
-    booth_rows #(.MULTIPLICAND_WIDTH(12), .MULTIPLIER_WIDTH(8), .WIDTH(21)) u_real_second (
+    booth_rows #(.MULTIPLICAND_WIDTH(8), .MULTIPLIER_WIDTH(8), .WIDTH(17)) u_real_second (
       .multiplicand(lo_q), .multiplier(data_imag), .rows(real_second));
-    booth_rows #(.MULTIPLICAND_WIDTH(12), .MULTIPLIER_WIDTH(8), .WIDTH(21)) u_imag_first (
+    booth_rows #(.MULTIPLICAND_WIDTH(8), .MULTIPLIER_WIDTH(8), .WIDTH(17)) u_imag_first (
       .multiplicand(lo_i), .multiplier(data_imag), .rows(imag_first));
-    booth_rows #(.MULTIPLICAND_WIDTH(12), .MULTIPLIER_WIDTH(8), .WIDTH(21), .NEGATE(1'b1)) u_imag_second (
+    booth_rows #(.MULTIPLICAND_WIDTH(8), .MULTIPLIER_WIDTH(8), .WIDTH(17), .NEGATE(1'b1)) u_imag_second (
       .multiplicand(lo_q), .multiplier(data_real), .rows(imag_second));
 
     assign real_rows = {real_first, real_second, round};
     assign imag_rows = {imag_first, imag_second, round};
 
     // PRODUCT TREES
-    logic [20:0] real_sum;
-    logic [20:0] real_carry;
-    logic [20:0] imag_sum;
-    logic [20:0] imag_carry;
-    logic [20:0] real_sum_reg;  // a+9
-    logic [20:0] real_carry_reg;
-    logic [20:0] imag_sum_reg;
-    logic [20:0] imag_carry_reg;
+    logic [16:0] real_sum;
+    logic [16:0] real_carry;
+    logic [16:0] imag_sum;
+    logic [16:0] imag_carry;
+    logic [16:0] real_sum_reg;  // a+9
+    logic [16:0] real_carry_reg;
+    logic [16:0] imag_sum_reg;
+    logic [16:0] imag_carry_reg;
 
-    carry_save_tree #(.ROWS(11), .WIDTH(21)) u_real_tree (.rows(real_rows), .sum(real_sum), .carry(real_carry));
-    carry_save_tree #(.ROWS(11), .WIDTH(21)) u_imag_tree (.rows(imag_rows), .sum(imag_sum), .carry(imag_carry));
+    carry_save_tree #(.ROWS(11), .WIDTH(17)) u_real_tree (.rows(real_rows), .sum(real_sum), .carry(real_carry));
+    carry_save_tree #(.ROWS(11), .WIDTH(17)) u_imag_tree (.rows(imag_rows), .sum(imag_sum), .carry(imag_carry));
 
     always_ff @(posedge clock) begin
       real_sum_reg <= real_sum;
@@ -118,8 +118,8 @@ module mixer (
     end
 
     // PRODUCT SUM
-    logic signed [20:0] real_value;  // a+10, with the rounding term
-    logic signed [20:0] imag_value;
+    logic signed [16:0] real_value;  // a+10, with the rounding term
+    logic signed [16:0] imag_value;
 
     always_ff @(posedge clock) begin
       real_value <= real_sum_reg + real_carry_reg;
@@ -127,24 +127,24 @@ module mixer (
     end
 
     // SHIFT AND SATURATE
-    logic signed [20:0] real_scaled;
-    logic signed [20:0] imag_scaled;
+    logic signed [16:0] real_scaled;
+    logic signed [16:0] imag_scaled;
 
     assign real_scaled = real_value >>> shift_delay[1];
     assign imag_scaled = imag_value >>> shift_delay[1];
 
     always_ff @(posedge clock) begin
-      if (real_scaled > 21'sd31) begin
+      if (real_scaled > 17'sd31) begin
         mix_word[OUT +: 6] <= 6'sd31;
-      end else if (real_scaled < -21'sd31) begin
+      end else if (real_scaled < -17'sd31) begin
         mix_word[OUT +: 6] <= -6'sd31;
       end else begin
         mix_word[OUT +: 6] <= real_scaled[5:0];
       end
 
-      if (imag_scaled > 21'sd31) begin
+      if (imag_scaled > 17'sd31) begin
         mix_word[OUT + 6 +: 6] <= 6'sd31;
-      end else if (imag_scaled < -21'sd31) begin
+      end else if (imag_scaled < -17'sd31) begin
         mix_word[OUT + 6 +: 6] <= -6'sd31;
       end else begin
         mix_word[OUT + 6 +: 6] <= imag_scaled[5:0];

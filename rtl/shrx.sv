@@ -338,11 +338,11 @@ module shrx #(
 
   // TONE CONDITIONING
   logic              tone_ok;
-  logic signed [9:0] tone_a_i;
-  logic signed [9:0] tone_a_q;
-  logic signed [9:0] tone_b_i;
-  logic signed [9:0] tone_b_q;
-  logic [20:0]       tone_power;
+  logic signed [7:0] tone_a_i;
+  logic signed [7:0] tone_a_q;
+  logic signed [7:0] tone_b_i;
+  logic signed [7:0] tone_b_q;
+  logic [15:0]       tone_power;
 
   tone_condition u_tone_condition (
     .clock      (condition_clock),
@@ -363,9 +363,9 @@ module shrx #(
   );
 
   // LO LOOP
-  logic               lo_ok;
-  logic signed [11:0] lo_i;
-  logic signed [11:0] lo_q;
+  logic              lo_ok;
+  logic signed [7:0] lo_i;
+  logic signed [7:0] lo_q;
 
   lo_loop u_lo_loop (
     .clock       (lo_clock),

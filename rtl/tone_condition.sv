@@ -10,11 +10,11 @@ module tone_condition (
   input  logic               dc_enable,
   input  logic               agc_enable,
   output logic               tone_ok,
-  output logic signed [9:0]  tone_a_i,
-  output logic signed [9:0]  tone_a_q,
-  output logic signed [9:0]  tone_b_i,
-  output logic signed [9:0]  tone_b_q,
-  output logic [20:0]        tone_power
+  output logic signed [7:0]  tone_a_i,
+  output logic signed [7:0]  tone_a_q,
+  output logic signed [7:0]  tone_b_i,
+  output logic signed [7:0]  tone_b_q,
+  output logic [15:0]        tone_power
 );
 
   // Parts are ordered A.I, A.Q, B.I, B.Q throughout.
@@ -25,9 +25,9 @@ module tone_condition (
   logic signed [17:0] mean [PARTS];      // 8 fraction bits
   logic signed [18:0] distance [PARTS];  // a+2, sum <<< 8 minus the mean before the update
   logic signed [9:0]  centred [PARTS];   // a+3
-  logic [11:0]        gain;              // 256 = 1.0
-  logic signed [12:0] gain_delay;        // a+3, the gain of cycle a+2
-  logic signed [9:0]  tone [PARTS];      // a+5
+  logic [9:0]         gain;              // 256 = 1.0
+  logic signed [10:0] gain_delay;        // a+3, the gain of cycle a+2
+  logic signed [7:0]  tone [PARTS];      // a+5
 
   // OK FLAG PIPELINE
   always_ff @(posedge clock) begin
@@ -104,18 +104,18 @@ module tone_condition (
 
     // GAIN PRODUCT
     // The rounding term rides in the tree, and only the bits above the rounding position are kept.
-    logic [6:0][21:0] gain_rows;
-    logic [21:0]      gain_sum;
-    logic [21:0]      gain_carry;
-    logic [21:0]      gain_sum_reg;  // a+4
-    logic [21:0]      gain_carry_reg;
+    logic [6:0][20:0] gain_rows;
+    logic [20:0]      gain_sum;
+    logic [20:0]      gain_carry;
+    logic [20:0]      gain_sum_reg;  // a+4
+    logic [20:0]      gain_carry_reg;
 
-    booth_rows #(.MULTIPLICAND_WIDTH(13), .MULTIPLIER_WIDTH(10), .WIDTH(22)) u_gain (
+    booth_rows #(.MULTIPLICAND_WIDTH(11), .MULTIPLIER_WIDTH(10), .WIDTH(21)) u_gain (
       .multiplicand(gain_delay), .multiplier(centred[p]), .rows(gain_rows[5:0]));
 
-    assign gain_rows[6] = 22'd128;
+    assign gain_rows[6] = 21'd128;
 
-    carry_save_tree #(.ROWS(7), .WIDTH(22)) u_gain_tree (
+    carry_save_tree #(.ROWS(7), .WIDTH(21)) u_gain_tree (
       .rows(gain_rows), .sum(gain_sum), .carry(gain_carry));
 
     always_ff @(posedge clock) begin
@@ -124,17 +124,17 @@ module tone_condition (
     end
 
     // ROUND AND SATURATE
-    logic signed [13:0] scaled;
+    logic signed [12:0] scaled;
 
-    assign scaled = 14'((gain_sum_reg + gain_carry_reg) >> 8);
+    assign scaled = 13'((gain_sum_reg + gain_carry_reg) >> 8);
 
     always_ff @(posedge clock) begin
-      if (scaled > 14'sd511) begin
-        tone[p] <= 10'sd511;
-      end else if (scaled < -14'sd511) begin
-        tone[p] <= -10'sd511;
+      if (scaled > 13'sd127) begin
+        tone[p] <= 8'sd127;
+      end else if (scaled < -13'sd127) begin
+        tone[p] <= -8'sd127;
       end else begin
-        tone[p] <= scaled[9:0];
+        tone[p] <= scaled[7:0];
       end
     end
 
@@ -146,18 +146,18 @@ module tone_condition (
   assign tone_b_q = tone[3];
 
   // POWER PRODUCTS
-  logic [23:0][21:0] square_rows;
-  logic [21:0]       square_sum;
-  logic [21:0]       square_carry;
-  logic [21:0]       square_sum_reg;  // a+6
-  logic [21:0]       square_carry_reg;
+  logic [19:0][17:0] square_rows;
+  logic [17:0]       square_sum;
+  logic [17:0]       square_carry;
+  logic [17:0]       square_sum_reg;  // a+6
+  logic [17:0]       square_carry_reg;
 
   for (genvar p = 0; p < PARTS; p++) begin : square
-    booth_rows #(.MULTIPLICAND_WIDTH(10), .MULTIPLIER_WIDTH(10), .WIDTH(22)) u_square (
-      .multiplicand(tone[p]), .multiplier(tone[p]), .rows(square_rows[6 * p +: 6]));
+    booth_rows #(.MULTIPLICAND_WIDTH(8), .MULTIPLIER_WIDTH(8), .WIDTH(18)) u_square (
+      .multiplicand(tone[p]), .multiplier(tone[p]), .rows(square_rows[5 * p +: 5]));
   end
 
-  carry_save_tree #(.ROWS(24), .WIDTH(22)) u_square_tree (
+  carry_save_tree #(.ROWS(20), .WIDTH(18)) u_square_tree (
     .rows(square_rows), .sum(square_sum), .carry(square_carry));
 
   always_ff @(posedge clock) begin
@@ -166,9 +166,9 @@ module tone_condition (
   end
 
   // TONE POWER
-  logic [20:0] power_sum;
+  logic [15:0] power_sum;
 
-  assign power_sum = 21'(square_sum_reg + square_carry_reg);
+  assign power_sum = 16'(square_sum_reg + square_carry_reg);
 
   always_ff @(posedge clock) begin
     if (ok_delay[6] && !reset) begin
@@ -180,17 +180,17 @@ module tone_condition (
 
   // POWER ERROR
   // The error is taken from the carry-save pair, so that the gain cycle only shifts and adds.
-  logic [2:0][21:0]   error_rows;
-  logic [21:0]        error_sum;
-  logic [21:0]        error_carry;
-  logic signed [21:0] power_error;
-  logic signed [21:0] gain_step;    // a+7
+  logic [2:0][17:0]   error_rows;
+  logic [17:0]        error_sum;
+  logic [17:0]        error_carry;
+  logic signed [17:0] power_error;
+  logic signed [17:0] gain_step;    // a+7
 
   assign error_rows[0] = ~square_sum_reg;
   assign error_rows[1] = ~square_carry_reg;
-  assign error_rows[2] = {4'b0, agc_target, 10'b0} + 22'd2;
+  assign error_rows[2] = {4'b0, agc_target, 6'b0} + 18'd2;
 
-  carry_save_tree #(.ROWS(3), .WIDTH(22)) u_error_tree (
+  carry_save_tree #(.ROWS(3), .WIDTH(18)) u_error_tree (
     .rows(error_rows), .sum(error_sum), .carry(error_carry));
 
   assign power_error = error_sum + error_carry;
@@ -200,25 +200,25 @@ module tone_condition (
   end
 
   // GAIN UPDATE
-  // A step beyond 13 bits always saturates the gain, so its range check runs beside the adder.
+  // A step beyond 11 bits always saturates the gain, so its range check runs beside the adder.
   logic               step_in_range;
-  logic signed [13:0] gain_next;
+  logic signed [11:0] gain_next;
 
-  assign step_in_range = (gain_step[21:12] == '0) || (gain_step[21:12] == '1);
-  assign gain_next = 14'($signed({1'b0, gain})) + 14'($signed(gain_step[12:0]));
+  assign step_in_range = (gain_step[17:10] == '0) || (gain_step[17:10] == '1);
+  assign gain_next = 12'($signed({1'b0, gain})) + 12'($signed(gain_step[10:0]));
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      gain <= 12'd256;
+      gain <= 10'd64;
     end else if (ok_delay[7] && agc_enable) begin
       if (!step_in_range) begin
-        gain <= gain_step[21] ? 12'd0 : 12'd4095;
+        gain <= gain_step[17] ? 10'd0 : 10'd1023;
       end else if (gain_next < 0) begin
         gain <= '0;
-      end else if (gain_next > 14'sd4095) begin
-        gain <= 12'd4095;
+      end else if (gain_next > 12'sd1023) begin
+        gain <= 10'd1023;
       end else begin
-        gain <= gain_next[11:0];
+        gain <= gain_next[9:0];
       end
     end
   end

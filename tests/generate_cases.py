@@ -311,8 +311,8 @@ class Case:
             "swaps": datapath.lo_loop.swaps,
             "reloads": datapath.mimo_update.reloads,
             "collisions": self.block.dsp.collisions,
-            "weight_a": abs(complex(weights[0], weights[1])) / 16384.0,
-            "weight_b": abs(complex(weights[2], weights[3])) / 16384.0,
+            "weight_a": abs(complex(weights[0], weights[1])) / float(model.WEIGHT_ONE),
+            "weight_b": abs(complex(weights[2], weights[3])) / float(model.WEIGHT_ONE),
         }
 
 
