@@ -208,8 +208,8 @@ per copy would lift a copy that holds almost no tone to full scale, so one gain
 serves both.
 
 The default target of 4096 puts ``|T|`` near 64, which leaves 6 dB of headroom in
-the 8-bit parts. The reset gain of 1/4 brings a tone of about 48 per sample close
-to that level from the first word.
+the 8-bit parts. The reset gain of 1/4 brings a tone of about 48 per sample to
+within 3 dB of that level from the first word.
 
 Timing in dsp cycles, for the word aligned in cycle ``a``:
 
