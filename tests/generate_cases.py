@@ -507,9 +507,9 @@ def case_mimo_start(update_samples):
 
 def case_saturation(update_samples):
     case = Case("saturation", 9000, 900, 4111, 110, update_samples)
-    case.start(base_registers(data_lookback=30, tone_lookback=5, slicer_amplitude=31, agc_target=200))
+    case.start(base_registers(data_lookback=30, tone_lookback=5, slicer_amplitude=31, agc_target=255))
     case.set_channel(0, Channel.drawn(random.Random(1110), amplitude=80.0, noise=10.0))
-    case.set_tone(0, Tone(b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
+    case.set_tone(0, Tone(amplitude=20.0, b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
 
     # a tone step that the gain has not followed yet saturates the conditioned tone
     case.set_tone(4500, Tone(amplitude=110.0, b_fraction=0.5, snr_db=15.0, offset=offset_for(30, 5)))
