@@ -19,6 +19,7 @@
     "rtl/tone_condition.sv",
     "rtl/lo_loop.sv",
     "rtl/mixer.sv",
+    "rtl/paired_product_rows.sv",
     "rtl/mimo_lane.sv",
     "rtl/mimo_filter.sv",
     "rtl/mimo_update.sv",

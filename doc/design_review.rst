@@ -11,7 +11,7 @@ normal use, medium where it would fail in some conditions, and low where the
 fault would only weaken a result or hide a fault in simulation.
 
 Testbench runs are named as in the testbench. Model checks are property checks
-of the reference model, to sit in ``model/check_model.py``. Runs and scripts that
+of the reference model in ``model/check_model.py``. Runs and scripts that
 do not exist yet are marked planned.
 
 .. list-table::
@@ -31,7 +31,7 @@ do not exist yet are marked planned.
      - DC removal per copy on the word sums after the ring, and one gain for both
        copies driven by the power of both.
      - bench ``tone_split`` over a B:A tone power ratio of 0 to -40 dB at 20 dB
-       SNR, and planned: the same sweep as a model check
+       SNR, and the model check R1 over the same sweep
    * - R2
      - Synchronizer delay, a collision at data age 0 and conditioning latency on
        the tone path left about 1,017 to 1,020 of the 1,023 offsets reachable, so
@@ -41,8 +41,8 @@ do not exist yet are marked planned.
        three-word delay, tone ages 3 to 511 through a dsp read counter seeded from
        the synchronized Gray pointer.
      - bench ``span_positive`` and ``span_negative`` at alignments of +510,
-       +511, -511 and -510 words, and planned: the tone clock phase stepped
-       across the period, inside the synchronizer window included
+       +511, -511 and -510 words at tone phases of 300 and 999 ps, and the model
+       check R2 R11 over the lookback extremes at tone phases of 1, 300 and 999 ps
    * - R3
      - With rings that counted valid words, a 2,000-cycle data outage with tone
        running paired stale data with tone 2,000 words away, and the first reads
@@ -101,8 +101,8 @@ do not exist yet are marked planned.
      - medium
      - Constrained complex start phases, then the free update, with a guard that
        reloads rows when two outputs agree over a window.
-     - bench ``mimo_start`` on that channel, and planned: a model check over
-       random Jones matrices and phases with 100 seeds
+     - bench ``mimo_start`` on that channel, and the model check R9 over 100
+       random Jones matrices and phases
    * - R10
      - With a slicer amplitude of 24 and 4 LSB rms noise about 3% of outputs
        exceed 31.5, and a wrap turns +32 into -32 at the FEC.
@@ -141,7 +141,7 @@ do not exist yet are marked planned.
      - A null guard that replaces the weights by their orthogonal pair after a
        run of words with a null LO.
      - bench ``tone_split`` with the tone wholly in copy B from a dsp reset, and
-       planned: a model check of the null guard
+       the model check R1 with the tone wholly in B
    * - S3
      - When XI and XQ settle on one source, a guard that reloads only the Y rows
        leaves the X pair collapsed.

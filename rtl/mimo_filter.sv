@@ -12,12 +12,30 @@ module mimo_filter (
   output logic [95:0]  filter_word
 );
 
+  // COEFFICIENT PAIR SUMS
+
+  // A lane selects from two coefficients and their sum for each pair of products,
+  // so the four lanes share these adders ahead of their replicas.
+  logic [103:0] pair_sums;  // c(i,2p) + c(i,2p+1) at [13*(2i+p)+12 : 13*(2i+p)]
+
+  for (genvar i = 0; i < 4; i++) begin : row
+    for (genvar p = 0; p < 2; p++) begin : pair
+      logic signed [11:0] first;
+      logic signed [11:0] second;
+
+      assign first = coefficients[12*(4*i+2*p) +: 12];
+      assign second = coefficients[12*(4*i+2*p+1) +: 12];
+      assign pair_sums[13*(2*i+p) +: 13] = 13'(first) + 13'(second);
+    end
+  end
+
   // SAMPLE LANES
 
   for (genvar k = 0; k < 4; k++) begin : lane
     mimo_lane u_lane (
       .clock        (clock),
       .coefficients (coefficients),
+      .pair_sums    (pair_sums),
       .vector       (mix_word[24*k +: 24]),
       .outputs      (filter_y[40*k +: 40])
     );

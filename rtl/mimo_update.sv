@@ -25,6 +25,12 @@ module mimo_update #(
   localparam logic signed [19:0] UNITY = 20'sd262144;
   localparam logic signed [19:0] LIMIT = 20'sd524287;
 
+  localparam int PAIRS = UPDATE_SAMPLES / 2;
+  localparam int SINGLES = UPDATE_SAMPLES % 2;
+  localparam int ROWS = 7 * PAIRS + 4 * SINGLES;
+  localparam int SUM_WIDTH = 13 + $clog2(UPDATE_SAMPLES);  // a product takes 13 bits, as the error is limited to +-127
+  localparam int STEP_WIDTH = SUM_WIDTH + 9;
+
   function automatic logic signed [19:0] saturate(input logic signed [24:0] value);
     if (value > 25'(LIMIT)) begin
       return LIMIT;
@@ -35,7 +41,7 @@ module mimo_update #(
     end
   endfunction
 
-  function automatic logic signed [23:0] scale(input logic signed [15:0] value, input logic [4:0] shift);
+  function automatic logic signed [STEP_WIDTH-1:0] scale(input logic signed [SUM_WIDTH:0] value, input logic [4:0] shift);
     return $signed({value, 8'b0}) >>> shift;
   endfunction
 
@@ -97,17 +103,66 @@ module mimo_update #(
     positive[2] <= positive[1];
   end
 
-  // UPDATE PRODUCTS
+  // CORRELATION SUMS
 
-  // Thirteen bits hold every product, because the error is limited to +-127
-  logic signed [12:0] product [4][4][UPDATE_SAMPLES];
+  // Each S(i,j) is reduced in one tree. The samples are taken in pairs, and each bit
+  // pair of the two samples picks no error, one of the two or their sum. An odd last
+  // sample adds its Booth rows.
+  logic signed [SUM_WIDTH-1:0] correlation [4][4];
 
-  always_ff @(posedge clock) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        for (int k = 0; k < UPDATE_SAMPLES; k++) begin
-          product[i][j][k] <= error[i][k] * sample[j][k];
-        end
+  for (genvar i = 0; i < 4; i++) begin : row
+    // The errors of a pair are summed in the slicer cycle, which has time to spare
+    for (genvar p = 0; p < PAIRS; p++) begin : error_pair
+      logic signed [8:0] both;
+
+      always_ff @(posedge clock) begin
+        both <= 9'(error_next[i][2*p]) + 9'(error_next[i][2*p+1]);
+      end
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : column
+      logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
+      logic [SUM_WIDTH-1:0]           sum;
+      logic [SUM_WIDTH-1:0]           carry;
+
+      for (genvar p = 0; p < PAIRS; p++) begin : pair
+        paired_product_rows #(
+          .MULTIPLICAND_WIDTH (8),
+          .MULTIPLIER_WIDTH   (6),
+          .WIDTH              (SUM_WIDTH)
+        ) u_rows (
+          .first             (error[i][2*p]),
+          .second            (error[i][2*p+1]),
+          .both              (error_pair[p].both),
+          .first_multiplier  (sample[j][2*p]),
+          .second_multiplier (sample[j][2*p+1]),
+          .rows              (rows[7*p +: 7])
+        );
+      end
+
+      if (SINGLES > 0) begin : single
+        booth_rows #(
+          .MULTIPLICAND_WIDTH (8),
+          .MULTIPLIER_WIDTH   (6),
+          .WIDTH              (SUM_WIDTH)
+        ) u_rows (
+          .multiplicand (error[i][UPDATE_SAMPLES-1]),
+          .multiplier   (sample[j][UPDATE_SAMPLES-1]),
+          .rows         (rows[7*PAIRS +: 4])
+        );
+      end
+
+      carry_save_tree #(
+        .ROWS  (ROWS),
+        .WIDTH (SUM_WIDTH)
+      ) u_tree (
+        .rows  (rows),
+        .sum   (sum),
+        .carry (carry)
+      );
+
+      always_ff @(posedge clock) begin
+        correlation[i][j] <= sum + carry;
       end
     end
   end
@@ -233,31 +288,24 @@ module mimo_update #(
   // The XI and YI rows take their complex sums in the complex phases. The
   // phase is the one that the word meets in the next cycle, which is known
   // here because the word ahead of it is being counted in this cycle.
-  logic signed [15:0] sum [4][4];
-  logic signed [15:0] sum_x [4];
-  logic signed [15:0] sum_y [4];
+  logic signed [SUM_WIDTH:0] sum [4][4];
+  logic signed [SUM_WIDTH:0] sum_x [4];
+  logic signed [SUM_WIDTH:0] sum_y [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        sum[i][j] = '0;
-        for (int k = 0; k < UPDATE_SAMPLES; k++) begin
-          sum[i][j] = sum[i][j] + 16'(product[i][j][k]);
-        end
+        sum[i][j] = (SUM_WIDTH+1)'(correlation[i][j]);
       end
     end
 
     for (int j = 0; j < 4; j++) begin
-      sum_x[j] = '0;
-      sum_y[j] = '0;
-      for (int k = 0; k < UPDATE_SAMPLES; k++) begin
-        if (j % 2 == 0) begin
-          sum_x[j] = sum_x[j] + 16'(product[0][j][k]) + 16'(product[1][j+1][k]);
-          sum_y[j] = sum_y[j] + 16'(product[2][j][k]) + 16'(product[3][j+1][k]);
-        end else begin
-          sum_x[j] = sum_x[j] + 16'(product[0][j][k]) - 16'(product[1][j-1][k]);
-          sum_y[j] = sum_y[j] + 16'(product[2][j][k]) - 16'(product[3][j-1][k]);
-        end
+      if (j % 2 == 0) begin
+        sum_x[j] = (SUM_WIDTH+1)'(correlation[0][j]) + (SUM_WIDTH+1)'(correlation[1][j+1]);
+        sum_y[j] = (SUM_WIDTH+1)'(correlation[2][j]) + (SUM_WIDTH+1)'(correlation[3][j+1]);
+      end else begin
+        sum_x[j] = (SUM_WIDTH+1)'(correlation[0][j]) - (SUM_WIDTH+1)'(correlation[1][j-1]);
+        sum_y[j] = (SUM_WIDTH+1)'(correlation[2][j]) - (SUM_WIDTH+1)'(correlation[3][j-1]);
       end
     end
 
@@ -271,7 +319,7 @@ module mimo_update #(
     end
   end
 
-  logic signed [23:0] step [4][4];
+  logic signed [STEP_WIDTH-1:0] step [4][4];
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < 4; i++) begin
@@ -284,9 +332,9 @@ module mimo_update #(
   // ACCUMULATE
 
   logic signed [19:0] accumulator [4][4];
+  logic signed [24:0] unsaturated [4][4];
   logic signed [19:0] updated [4][4];
-  logic signed [19:0] negated_x [4];   // -updated XI row, entries 1 to 3
-  logic signed [19:0] negated_y [4];   // -updated YI row, entries 1 and 3
+  logic signed [19:0] negated [4][4];
   logic signed [19:0] base [4];        // XI row after this word
   logic signed [19:0] negated_base [4];
   logic signed [19:0] rotation_x [4];
@@ -299,18 +347,15 @@ module mimo_update #(
   logic               rotate_y;
   logic               complement;
 
+  // The saturation is symmetric, so a negated entry saturates the negated sum
+  // and its negation does not wait for the saturation.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        updated[i][j] = saturate(25'(accumulator[i][j]) + 25'(step[i][j]));
+        unsaturated[i][j] = 25'(accumulator[i][j]) + 25'(step[i][j]);
+        updated[i][j] = saturate(unsaturated[i][j]);
+        negated[i][j] = saturate(-unsaturated[i][j]);
       end
-    end
-
-    // Negated rows are summed apart from the plain rows, so that no
-    // negation waits behind the saturated sum.
-    for (int j = 0; j < 4; j++) begin
-      negated_x[j] = saturate(-25'(accumulator[0][j]) - 25'(step[0][j]));
-      negated_y[j] = saturate(-25'(accumulator[2][j]) - 25'(step[2][j]));
     end
 
     write = update && !reload;
@@ -320,7 +365,7 @@ module mimo_update #(
 
     for (int j = 0; j < 4; j++) begin
       base[j] = write ? updated[0][j] : accumulator[0][j];
-      negated_base[j] = write ? negated_x[j] : -accumulator[0][j];
+      negated_base[j] = write ? negated[0][j] : -accumulator[0][j];
     end
 
     // Rows derived from the XI row and from the YI row
@@ -339,9 +384,9 @@ module mimo_update #(
     complement_q[2] = base[1];
     complement_q[3] = base[0];
 
-    rotation_y[0] = negated_y[1];
+    rotation_y[0] = negated[2][1];
     rotation_y[1] = updated[2][0];
-    rotation_y[2] = negated_y[3];
+    rotation_y[2] = negated[2][3];
     rotation_y[3] = updated[2][2];
 
     for (int j = 0; j < 4; j++) begin
