@@ -52,7 +52,7 @@
       "+test=span_negative",
       "+test=tone_split",
       "+test=mimo_start",
-      "+test=saturation"
+      "+test=saturation", "+test=valid_gaps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -330,7 +330,7 @@ def stream_lines(lines):
 
 # REGISTER SETS
 def base_registers(**fields):
-    settings = dict(dc_shift=8, agc_shift=14, lo_shift=7, mimo_shift=7, start_words=1,
+    settings = dict(dc_shift=8, agc_shift=13, lo_shift=7, mimo_shift=7, start_words=1,
                     collapse_window=2, null_words=2)
     settings.update(fields)
     return model.registers_with(**settings)
