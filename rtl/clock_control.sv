@@ -77,10 +77,12 @@ module clock_control #(
   );
 
   // BRANCH GATES
+  // The functional enable passes through select_function, a flop that is 1 in func mode, so that a
+  // free branch's gate never sees a constant enable, which would stop the timer at the gate.
   for (genvar i = 0; i < BRANCHES; i++) begin : branch
     clock_gate u_clock_gate (
       .clock       (root_clock),
-      .enable      (test_mode ? gate_open : branch_enable[i]),
+      .enable      (test_mode ? gate_open : branch_enable[i] && select_function),
       .gated_clock (branch_clock[i])
     );
   end

@@ -21,3 +21,14 @@ sdc = ["flow/constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["flow/constraints/capture.sdc"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

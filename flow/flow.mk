@@ -1,0 +1,75 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+ifeq ($(origin FLOW_RTL), undefined)
+FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+endif
+FLOW_CORES = 8
+
+# The platform's own config overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
+# scan twin, and the HB delay cells are kept for hold repair.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* HB*
+
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/shrx/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/shrx/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# STAGE INPUTS
+SYNTH_INPUTS = $(FLOW_RTL) flow/flow.mk flow/config.mk flow/synth.tcl flow/parasitics.tcl \
+	$(sort $(wildcard flow/constraints/*.sdc))
+FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha flow/floorplan.py flow/pdn.tcl flow/scan.tcl flow/checks.tcl \
+	flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/post_pdn.tcl
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl flow/checks.tcl \
+	flow/hooks/post_global_place.tcl flow/hooks/post_detail_place.tcl
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
+# reruns on a change of content and never on a date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS))
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
+	$(call write_stamp,$(PLACE_INPUTS))
+
+# SYNTHESIS
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# OpenSTA only warns when an SDC query matches nothing, so its log is searched for that warning.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	test -n "$(FLOW_RTL)"
+	rm -f $(FLOW_RESULTS)/1_*
+	$(ORFS) do-yosys do-1_synth
+	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_LOGS)/1_synth.log
+
+# FLOORPLAN
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha | $(FLOW_RESULTS)/1_synth.odb
+	rm -f $(FLOW_RESULTS)/2_*
+	openroad -python -exit flow/floorplan.py --odb $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/floorplan \
+		> $(FLOW_LOGS)/2_0_floorplan_py.log 2>&1 || (cat $(FLOW_LOGS)/2_0_floorplan_py.log; exit 1)
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorplan.odb
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) do-place
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk

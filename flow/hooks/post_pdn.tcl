@@ -1,0 +1,3 @@
+# SUPPLIES
+source $::env(FLOW_DIR)/checks.tcl
+check_supply_pins
