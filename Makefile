@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early ci signoff
+.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -32,7 +32,16 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 
-ci: function place check-floorplan early
+# The floorplan check must reject a configuration that routes signals on M9.
+check-floorplan-fails: place
+	! openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
+		--config tests/cases/floorplan_signals_on_m9.mk > build/check_floorplan_bad.log 2>&1
+	grep -q "M9" build/check_floorplan_bad.log
+
+picture: place
+	openroad -python -exit scripts/layout_picture.py --odb $(PLACED_ODB) --out build/place.png
+
+ci: function place check-floorplan check-floorplan-fails early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES)
