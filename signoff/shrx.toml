@@ -22,6 +22,28 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "capture"
 sdc = ["flow/constraints/capture.sdc"]
 
+# The locked budgets cover func and capture; the SDC keeps the same budgets in the other test modes.
+[[timing.port]]
+name = ["data_valid", "data_in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["tone_valid", "tone_in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["fec_valid", "fec_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ring_in*", "ring_shift", "ring_update", "ring_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
