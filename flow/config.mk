@@ -2,7 +2,8 @@
 export DESIGN_NAME = shrx
 export PLATFORM = asap7
 export FLOW_DIR = $(CURDIR)/flow
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+export SHRX_FLOW_SDC = $(SDC_FILE)
 
 export MACRO_NAME = fakeregfile_128x64
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
@@ -44,3 +45,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE AND ROUTING
+# These settings are read from the clock tree on, so they are kept apart from the stages before it.
+include $(FLOW_DIR)/back_end.mk
+
+# REPORTS
+# The controllers gate and select the clocks ahead of the port registers, where report_checks -from on the
+# clock ports does not end.
+export SKIP_REPORT_METRICS = 1

@@ -25,6 +25,9 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha flow/floorplan.py flow/pdn.tcl flow/
 	flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/post_pdn.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl flow/checks.tcl \
 	flow/hooks/post_global_place.tcl flow/hooks/post_detail_place.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
+FINAL_INPUTS = $(FLOW_STAMPS)/route.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
 # reruns on a change of content and never on a date alone.
@@ -34,7 +37,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place cts grt route final gds check-floorplan FORCE
 
 $(FLOW_STAMPS)/synth.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS))
@@ -44,6 +47,15 @@ $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
 
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
 	$(call write_stamp,$(PLACE_INPUTS))
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
+	$(call write_stamp,$(CTS_INPUTS))
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
+	$(call write_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call write_stamp,$(FINAL_INPUTS))
 
 # SYNTHESIS
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -70,6 +82,38 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorplan.odb
 	rm -f $(FLOW_RESULTS)/3_*
 	$(ORFS) do-place
+
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/4_*
+	$(ORFS) do-cts
+
+# ROUTING
+# Global routing is a stage of its own, so that congestion and timing are judged before detailed routing.
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk

@@ -9,8 +9,10 @@ source flow/constraints/clocks.sdc
 # Functional mode: the tester holds test_mode low.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional mode: the tester holds scan_en low.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the tester holds scan_en low. The flow leaves it free.
+if {![info exists scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source flow/constraints/clock_select.sdc
 source flow/constraints/boundary.sdc

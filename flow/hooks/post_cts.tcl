@@ -1,0 +1,88 @@
+# MACRO CLOCK PINS
+# Each macro clock pin gets a buffer of its own beside it, a sibling of the leaf buffer of its clock's tree
+# that lies nearest, so that the macro sees the registers' depth of tree without a long leaf wire.
+proc clock_tree_leaf_drivers {root} {
+  set drivers {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks && $net ne $root} {
+      lappend drivers [[$net getFirstOutput] getInst]
+    }
+  }
+  return $drivers
+}
+
+set block [ord::get_db_block]
+set count 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin net_name
+  set macro_pin [[$block findInst $inst_name] findITerm $pin]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach driver [clock_tree_leaf_drivers [$block findNet $net_name]] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "$net_name has no tree for $inst_name/$pin"
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "macro_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $macro_pin connect $net
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set step [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $step}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $step}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+global_connect
+puts "Gave $count macro clock pins a buffer beside a leaf of their tree"
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets follow the clock arrivals at the port registers, so the constraints are read again
+# with propagated clocks.
+set ::clock_tree_built 1
+source $::env(SHRX_FLOW_SDC)
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing_helper -setup
+
+# HOLD REPAIR
+# The HB delay cells are allowed for hold repair alone.
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
+
+detailed_placement
+check_placement -verbose
+
+# CLOCK CELLS
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx* || ref_name =~ AO22*" {*u_icg *u_ao22}]
