@@ -30,7 +30,7 @@
     {"port": "dsp_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "tone_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "dsp_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -52,7 +52,9 @@
       "+test=span_negative",
       "+test=tone_split",
       "+test=mimo_start",
-      "+test=saturation", "+test=valid_gaps"
+      "+test=saturation",
+      "+test=valid_gaps",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

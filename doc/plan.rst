@@ -344,9 +344,28 @@ we choose the parameter before fixing the outline.
 
 We set the parameter from measured cell counts. The first synthesis gives the
 logic count, the first run through CTS and hold repair gives the growth to
-placement, and we take the value that comes nearest 50,000 placed cells. The
-count is checked again after the first CTS run. The measured figures will come
-from ``runs/``.
+placement, and we take the value that comes nearest 50,000 placed cells.
+
+.. list-table:: Measured at synthesis (runs r02 and r03)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``UPDATE_SAMPLES``
+     - Synthesized cells
+     - Cells after CTS and hold repair
+   * - 2
+     - 83,893
+     - not run
+   * - 1
+     - 79,460
+     - see runs/r03_route.rst
+
+The MIMO update is far smaller than estimated against the filter, mixer and LO
+loop, so one step of the parameter moves only about 4,400 cells. Every value
+leaves the block above 50,000 cells, and 1 comes nearest, so we build with
+``UPDATE_SAMPLES`` = 1. The update then takes sample 0 of each word, and the
+tracking time doubles at a given ``mimo_shift``. The cases keep ``mimo_shift``
+as before, which halves the step and widens the margin to the step limit.
 
 The MIMO step limit in the specification (section Step sizes) scales with
 ``UPDATE_SAMPLES``, so each doubling of the parameter needs ``mimo_shift`` one

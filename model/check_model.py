@@ -24,10 +24,17 @@ NULL_WORDS = 2
 CONVERGENCE_WORDS = 16 * NULL_WORDS + 64
 ROTATED_RUNS = 20
 
+# S3: converged words, port-down cycles, and the words after the resume within which the collapse
+# guard must have made all four outputs distinct and correct again
+S3_CONVERGED_WORDS = 3000
+S3_DOWN_CYCLES = 500
+S3_REPAIR_WORDS = 1000
+S3_SEED = 3                 # a link seed with which both X outputs settle on XI when unguarded
+
 
 # DATAPATH RUNS
 class Run:
-    def __init__(self, channel, tone, registers, words, seed, update_samples=2):
+    def __init__(self, channel, tone, registers, words, seed, update_samples=1):
         self.link = Link(seed, -10, words + 10)
         self.datapath = model.Datapath(update_samples)
         self.words = words
@@ -52,10 +59,10 @@ class Run:
             if datapath.fec_valid:
                 self.outputs[edge - LATENCY] = datapath.fec
 
-    def soft(self, first):
+    def soft(self, first, last=None):
         outputs = []
         sent = []
-        for word in range(first, self.words + 1):
+        for word in range(first, (last or self.words) + 1):
             fec = self.outputs.get(word)
             if fec is None:
                 continue
@@ -65,8 +72,8 @@ class Run:
                 sent.append(symbols[4 * k:4 * k + 4])
         return outputs, sent
 
-    def errors(self, first):
-        outputs, sent = self.soft(first)
+    def errors(self, first, last=None):
+        outputs, sent = self.soft(first, last)
         result = decision_errors(outputs, sent)
         return 1.0 if result is None else result[0]
 
@@ -117,6 +124,69 @@ class Run:
                 total += 1
         return [model.PAIRS[pair] for pair in range(6)
                 if counts[pair] >= 0.98 * total or counts[pair] <= 0.02 * total]
+
+
+class YRowsOnly(model.MimoUpdate):
+    """The collapse guard of the first plan, which reloads only the Y rows (a bad input for S3)."""
+
+    def _accumulate(self, late, settings):
+        xq_row = self.accumulators[4:8]
+        reloads = self.reloads
+        super()._accumulate(late, settings)
+        if self.reloads != reloads:
+            self.accumulators[4:8] = xq_row
+            self.coefficients = tuple(value >> 8 for value in self.accumulators)
+
+
+class ResumeRun(Run):
+    """Converge, hold through a port-down, then resume on a moved channel."""
+
+    def __init__(self, channel, moved, tone, before, after, seed, x_repair=True):
+        self.resume = S3_CONVERGED_WORDS + S3_DOWN_CYCLES + 1
+        self.words = self.resume + S3_REPAIR_WORDS + 1000 - 1
+        self.link = Link(seed, -10, self.words + 10)
+        self.datapath = model.Datapath(1)
+        if not x_repair:
+            self.datapath.mimo_update = YRowsOnly(1)
+        self.outputs = {}
+        self.lo = {}
+        self.weights = {}
+        self.held = []
+        datapath = self.datapath
+        update = datapath.mimo_update
+        settings = model.decode(before)
+        datapath.edge(True, False, model.MARKER, model.MARKER, settings)
+        for edge in range(1, self.words + LATENCY + 2):
+            aligned = edge - 1
+            if aligned == self.resume:
+                settings = model.decode(after)
+                self.reloads_before = update.reloads
+            if 1 <= aligned <= S3_CONVERGED_WORDS or self.resume <= aligned <= self.words:
+                data = self.link.data_word(aligned, channel if aligned < self.resume else moved)
+                datapath.edge(False, True, data, self.link.tone_word(aligned, tone), settings)
+            else:
+                datapath.edge(False, False, model.MARKER, model.MARKER, settings)
+            if aligned in (S3_CONVERGED_WORDS + 2 * LATENCY, self.resume - 1):
+                self.held.append(tuple(update.accumulators))
+            if datapath.fec_valid:
+                self.outputs[edge - LATENCY] = datapath.fec
+        self.reloads = update.reloads - self.reloads_before
+
+    def sources(self, first):
+        """For each output, the sent tributary that its decisions follow and their correlation."""
+        correlation = [[0] * 4 for _ in range(4)]
+        count = 0
+        for soft, symbols in zip(*self.soft(first)):
+            for i in range(4):
+                value = 1 if soft[i] >= 0 else -1
+                for t in range(4):
+                    correlation[i][t] += value * symbols[t]
+            count += 1
+        best = []
+        for row in correlation:
+            source = max(range(4), key=lambda t: abs(row[t]))
+            best.append((source, row[source] / float(count)))
+        return best
 
 
 # REPORT
@@ -242,6 +312,41 @@ def check_decisions(report, disabled):
                     "decision errors %.5f over the last 1000 words, rotation and swap resolved" % errors)
 
 
+# S3 X PAIR ON ONE SOURCE AFTER A PHASE MOVE
+def check_x_pair_collapse(report, disabled):
+    channel = Channel(phase=0.3)
+    moved = Channel(phase=0.3 + math.pi / 4)
+    tone = Tone(b_fraction=0.3)
+    settled = S3_CONVERGED_WORDS + S3_DOWN_CYCLES + 1 + S3_REPAIR_WORDS
+    names = ("XI", "XQ", "YI", "YQ")
+
+    # The case itself, with the collapse guard stopped
+    unguarded = registers(disabled | {"collapse_guard"})
+    run = ResumeRun(channel, moved, tone, unguarded, unguarded, S3_SEED)
+    sources = run.sources(settled)
+    on_xi = all(sources[i][0] == 0 and abs(sources[i][1]) > 0.95 for i in (0, 1))
+    converged = run.errors(1000, S3_CONVERGED_WORDS)
+    report.line("S3 X pair on one source", on_xi and run.held[0] == run.held[1] and converged < 1e-3,
+                "decision errors %.5f before the port-down, coefficients %s through it; with the "
+                "collapse guard stopped, the outputs follow %s after the 45 deg move"
+                % (converged, "held" if run.held[0] == run.held[1] else "changed",
+                   ", ".join("%s %s%s %.2f" % (names[i], "+" if value > 0 else "-", names[t], abs(value))
+                             for i, (t, value) in enumerate(sources))))
+
+    # The specification's guard, with the complex phases as in the cases and with them skipped
+    for label, start_words in (("start_words 1", 1), ("start_words 0", 0)):
+        before = registers(disabled)
+        after = registers(disabled, start_words=start_words)
+        run = ResumeRun(channel, moved, tone, before, after, S3_SEED,
+                        x_repair="x_repair" not in disabled)
+        pairs = run.agreeing_pairs(settled)
+        errors = run.errors(settled)
+        report.line("S3 guard repair (%s)" % label, not pairs and errors < 1e-3,
+                    "%d reloads after the resume; from word %d after it, pairs agreeing %s, decision "
+                    "errors %.5f over 1000 words, rotation and swap resolved"
+                    % (run.reloads, S3_REPAIR_WORDS, pairs or "none", errors))
+
+
 # R2 R11 ALIGNMENT THROUGH THE RINGS
 def tagged(index):
     return (1, 0, index & 127, (index >> 7) & 127, (index >> 14) & 127, 0, 0, 0,
@@ -350,10 +455,10 @@ def main():
     parser = argparse.ArgumentParser(description="Check properties of the reference model.")
     parser.add_argument("--seeds", type=int, default=100)
     parser.add_argument("--disable", default="",
-                        help="comma list of null_guard, collapse_guard, start (a bad input)")
+                        help="comma list of null_guard, collapse_guard, start, x_repair (a bad input)")
     arguments = parser.parse_args()
     disabled = set(filter(None, arguments.disable.split(",")))
-    unknown = disabled - {"null_guard", "collapse_guard", "start"}
+    unknown = disabled - {"null_guard", "collapse_guard", "start", "x_repair"}
     if unknown:
         parser.error("unknown: %s" % ", ".join(sorted(unknown)))
 
@@ -363,6 +468,7 @@ def main():
     largest = check_random_channels(report, disabled, arguments.seeds)
     check_saturation(report, disabled, largest)
     check_decisions(report, disabled)
+    check_x_pair_collapse(report, disabled)
     check_alignment(report)
     check_reset_parity(report)
     print("%d failed, %.0f s" % (report.failures, time.time() - started))

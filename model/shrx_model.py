@@ -464,7 +464,7 @@ def complement(row):
 
 
 class MimoUpdate:
-    def __init__(self, update_samples=2):
+    def __init__(self, update_samples=1):
         if not 1 <= update_samples <= 4:
             raise ValueError("UPDATE_SAMPLES must be 1 to 4")
         self.update_samples = update_samples
@@ -599,7 +599,7 @@ class MimoUpdate:
 # A word that is not ok travels as None through every stage, because no output and no adaptive
 # state depends on its values.
 class Datapath:
-    def __init__(self, update_samples=2):
+    def __init__(self, update_samples=1):
         self.tone_condition = ToneCondition()
         self.lo_loop = LoLoop()
         self.mixer = Mixer()
@@ -863,7 +863,7 @@ class DspSide:
 
 # BLOCK
 class Shrx:
-    def __init__(self, tone_phase, cfg_phase, update_samples=2):
+    def __init__(self, tone_phase, cfg_phase, update_samples=1):
         if not 0 < tone_phase < TONE_PERIOD:
             raise ValueError("tone phase must lie inside one period")
         if not 0 < cfg_phase < CFG_PERIOD:

@@ -51,27 +51,22 @@ module input_stage (
   // IDLE DETECTION
   logic       ok_next;
   logic [7:0] quiet;       // cycles since an ok word was in the read registers
+  logic [7:0] quiet_count;
   logic [7:0] quiet_next;
   logic [7:0] threshold;
   logic       open;
 
   assign ok_next = data_next_valid && tone_next_valid;
   assign threshold = idle_threshold < IDLE_FLOOR ? IDLE_FLOOR : idle_threshold;
+  assign quiet_count = quiet == 8'hFF ? quiet : quiet + 8'd1;
+  assign quiet_next = reset || ok_next ? 8'd0 : quiet_count;
 
-  always_comb begin
-    if (reset || ok_next) begin
-      quiet_next = '0;
-    end else if (quiet == 8'hFF) begin
-      quiet_next = quiet;
-    end else begin
-      quiet_next = quiet + 8'd1;
-    end
-  end
-
+  // A cleared count is always below the threshold, which is at least IDLE_FLOOR, so the compare
+  // takes the counter alone and the late ok flag only joins the final OR.
   always_ff @(posedge dsp_clock) begin
     word_ok <= ok_next;
     quiet <= quiet_next;
-    open <= quiet_next < threshold || !gate_enable;
+    open <= reset || ok_next || quiet_count < threshold || !gate_enable;
   end
 
   // The enable rises at the edge at which an ok word enters the read registers, so the first

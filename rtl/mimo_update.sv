@@ -1,6 +1,6 @@
 // LMS update of the MIMO coefficients, with the complex start phases and the collapse guard.
 module mimo_update #(
-  parameter int UPDATE_SAMPLES = 2
+  parameter int UPDATE_SAMPLES = 1
 ) (
   input  logic         clock,
   input  logic         reset,

@@ -1,6 +1,6 @@
 // SHRX receiver slice: tone and data alignment rings, LO recovery, mixer and adaptive 4x4 MIMO.
 module shrx #(
-  parameter int UPDATE_SAMPLES = 2
+  parameter int UPDATE_SAMPLES = 1
 ) (
   input  logic         dsp_clk,
   input  logic         dsp_rst_n,

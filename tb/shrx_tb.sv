@@ -3,13 +3,21 @@
 module shrx_tb;
 
   // The cases are generated for one value of UPDATE_SAMPLES, so keep this equal to the design's default.
-  localparam int UPDATE_SAMPLES = 2;
+  localparam int UPDATE_SAMPLES = 1;
 
   localparam int MAX_LINES = 1 << 16;      // longest stimulus file, in lines
   localparam int SHOWN = 10;               // mismatches printed of each kind
   localparam int RESET_ACTED = 1;          // edges with the reset pin low before outputs are judged
   localparam int DSP_RESET_CYCLES = 514;   // synchronizer and marker fill after the pin rises
   localparam longint WATCHDOG_PS = 100000;
+  localparam longint SCAN_PERIOD_PS = 10000;
+  localparam int CAPTURE_CYCLES = 20;      // scan_en low, at least 16 fast cycles
+  localparam int HANDOVER_CYCLES = 24;     // scan_clk quiet after scan_en rises, at least 20
+  localparam int SHIFT_PULSES = 16;
+  localparam int RING_PULSES = 20;
+  localparam int TEST_LINES = 700;         // dsp lines that the test-mode sequence needs
+  localparam logic [7:0] RING_RESET [18] = '{8'd6, 8'd12, 8'd64, 8'd8, 8'd8, 8'd12, 8'd16, 8'd0, 8'd0,
+                                             8'd3, 8'd0, 8'd32, 8'd8, 8'd16, 8'd4, 8'd32, 8'd1, 8'h3F};
 
   // PORTS
   logic dsp_clk;
@@ -78,6 +86,8 @@ module shrx_tb;
   int window_first;
   int window_last;
   longint end_ps;
+  int test_first;                          // dsp lines that the test-mode sequence drives
+  int test_end;
 
   // RESULTS
   // These start at their declarations. Verilator can carry a constant that the main process assigns
@@ -92,6 +102,9 @@ module shrx_tb;
   int dsp_reset_edges = 0;
   int cfg_reset_edges = 0;
   int dsp_since_reset = 0;
+  int test_checks = 0;
+  int test_failures = 0;
+  bit directing = 0;
 
   // TIME
   function automatic realtime at(input longint ps);
@@ -116,6 +129,13 @@ module shrx_tb;
     tributaries = '{"XI", "XQ", "YI", "YQ"};
     return $sformatf("%s%0d", tributaries[index / 4], index % 4);
   endfunction
+
+  task automatic test_failed(input string text);
+    test_failures++;
+    if (test_failures <= SHOWN)
+      $display("shrx_tb: test mode at %.3f ns: %s (fec_valid %0d, fec_data %h, ring_out %h)",
+               $realtime, text, fec_valid, fec_data, ring_out);
+  endtask
 
   function automatic int soft_value(input logic [95:0] word, input int index);
     return int'($signed(word[6 * index +: 6]));
@@ -228,15 +248,61 @@ module shrx_tb;
 
     // Unused bits must be zero
     for (int c = 0; c < dsp_cycles; c++) begin
-      if (dsp_lines[c][135:130] != 0 || expect_lines[c][99:98] != 0) begin
+      if (dsp_lines[c][135:131] != 0 || expect_lines[c][99:98] != 0) begin
         case_error($sformatf("unused bits are set in line %0d of dsp.hex or expect.hex", c));
         break;
       end
     end
     for (int c = 0; c < tone_cycles; c++) begin
-      if (tone_lines[c][135:130] != 0) begin
+      if (tone_lines[c][135:131] != 0) begin
         case_error($sformatf("unused bits are set in line %0d of tone.hex", c));
         break;
+      end
+    end
+    if (case_errors == 0)
+      find_test_lines();
+  endtask
+
+  // Bit 130 of dsp.hex and tone.hex marks one run of lines in which the test-mode sequence drives
+  // the ports instead of the files.
+  task automatic find_test_lines();
+    test_first = 0;
+    test_end = 0;
+    for (int c = 0; c < dsp_cycles; c++) begin
+      if (dsp_lines[c][130] != tone_lines[c][130]) begin
+        case_error($sformatf("line %0d is marked for test mode in only one of dsp.hex and tone.hex", c));
+        return;
+      end
+      if (dsp_lines[c][130] && test_first == 0)
+        test_first = c;
+      if (!dsp_lines[c][130] && test_first != 0 && test_end == 0)
+        test_end = c;
+      if (dsp_lines[c][130] && test_end != 0) begin
+        case_error("more than one run of lines is marked for test mode");
+        return;
+      end
+    end
+    if (test_first == 0)
+      return;
+    if (test_first < 16 || test_end == 0 || test_end - test_first < TEST_LINES || tone_cycles != dsp_cycles) begin
+      case_error($sformatf("test-mode lines %0d to %0d leave no room for the sequence", test_first, test_end));
+      return;
+    end
+    for (int c = test_first; c < test_end; c++) begin
+      if (expect_lines[c][97]) begin
+        case_error($sformatf("expect.hex checks dsp cycle %0d, inside the test-mode lines", c));
+        return;
+      end
+    end
+
+    // Capture pulses are counted by the pipeline steps they make at the outputs
+    for (int i = -1; i <= 4; i++) begin
+      if (!expect_lines[test_first + i][96])
+        case_error($sformatf("fec_valid is low in dsp cycle %0d, so capture pulses cannot be counted", test_first + i));
+      for (int j = -1; j < i; j++) begin
+        if (expect_lines[test_first + i][95:0] == expect_lines[test_first + j][95:0])
+          case_error($sformatf("dsp cycles %0d and %0d give the same output, so capture pulses cannot be counted",
+                               test_first + j, test_first + i));
       end
     end
   endtask
@@ -342,7 +408,7 @@ module shrx_tb;
 
       wait_until(c * 1000 + 500);
       dsp_clk = 1'b0;
-      if (c < longint'(dsp_cycles)) begin
+      if (c < longint'(dsp_cycles) && !dsp_lines[c][130]) begin
         judge_dsp(int'(c));
         apply_dsp(int'(c));
       end
@@ -356,7 +422,7 @@ module shrx_tb;
 
       wait_until(c * 1000 + tone_phase_ps + 500);
       tone_clk = 1'b0;
-      if (c < longint'(tone_cycles))
+      if (c < longint'(tone_cycles) && !tone_lines[c][130])
         apply_tone(int'(c));
     end
   endtask
@@ -370,11 +436,159 @@ module shrx_tb;
 
       wait_until(k * 5000 + cfg_phase_ps + 2500);
       cfg_clk = 1'b0;
-      if (k < longint'(cfg_cycles)) begin
+      if (k < longint'(cfg_cycles) && !directing) begin
         judge_cfg(int'(k));
         apply_cfg(int'(k));
       end
     end
+  endtask
+
+  // TEST MODE
+  function automatic logic [96:0] step_output(input int line);
+    return expect_lines[line][96:0];
+  endfunction
+
+  task automatic hold_output(input int cycles, input logic [96:0] expected, input string step);
+    repeat (cycles) begin
+      @(negedge dsp_clk);
+      test_checks++;
+      if ({fec_valid, fec_data} != expected)
+        test_failed({"outputs moved ", step});
+    end
+  endtask
+
+  // Each capture must move the pipeline by exactly two steps, at two edges that come 7 to 9 dsp
+  // cycles after scan_en falls.
+  task automatic capture(input int line);
+    realtime fall;
+    realtime pulse [2];
+    int steps;
+    logic [96:0] outputs;
+
+    scan_en = 1'b0;
+    fall = $realtime;
+    steps = 0;
+    repeat (CAPTURE_CYCLES) begin
+      @(negedge dsp_clk);
+      test_checks++;
+      outputs = {fec_valid, fec_data};
+      if (steps < 2 && outputs == step_output(line + steps)) begin
+        pulse[steps] = $realtime - period_ns / 2.0;
+        steps++;
+      end else if (outputs != step_output(line + steps - 1)) begin
+        test_failed($sformatf("capture after dsp cycle %0d gives an output that is not the next pipeline step", line - 1));
+      end
+    end
+    if (steps != 2) begin
+      test_failed($sformatf("capture after dsp cycle %0d moved the pipeline %0d steps instead of 2", line - 1, steps));
+      return;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if ((pulse[i] - fall) / period_ns < 7.0 || (pulse[i] - fall) / period_ns > 9.0)
+        test_failed($sformatf("capture pulse %0d came %.2f dsp cycles after scan_en fell", i + 1, (pulse[i] - fall) / period_ns));
+    end
+  endtask
+
+  // Inputs set before a pulse are stable for 3 ns before its rising edge
+  task automatic scan_pulse();
+    #(at(3000));
+    scan_clk = 1'b1;
+    #(at(SCAN_PERIOD_PS / 2));
+    scan_clk = 1'b0;
+    #(at(SCAN_PERIOD_PS / 2 - 3000));
+  endtask
+
+  task automatic ring_check(input logic [7:0] expected, input string step);
+    test_checks++;
+    if (ring_out != expected)
+      test_failed($sformatf("ring_out %h, expected %h, %s", ring_out, expected, step));
+  endtask
+
+  // The sequence starts after the outputs of the last unmarked dsp cycle have been judged and
+  // leaves every domain in reset for the lines after the marked ones.
+  task automatic run_test_mode();
+    logic [7:0] chain [18];
+
+    if (test_first == 0)
+      return;
+    wait_until(longint'(test_first - 1) * 1000 + 600);
+    directing = 1'b1;
+    data_valid = 1'b0;
+
+    // Shift entry, no scan_clk edge
+    scan_en = 1'b1;
+    #(at(100));
+    test_mode = 1'b1;
+    hold_output(12, step_output(test_first - 1), "on entry to test mode");
+
+    // Two captures, each back to shift
+    capture(test_first);
+    scan_en = 1'b1;
+    hold_output(HANDOVER_CYCLES, step_output(test_first + 1), "on the return to shift");
+    @(posedge dsp_clk);
+    #(at(200));
+    capture(test_first + 2);
+    scan_en = 1'b1;
+    hold_output(HANDOVER_CYCLES, step_output(test_first + 3), "on the return to shift");
+
+    // Shift. After scan insertion the outputs show chain contents here, so nothing is judged.
+    for (int i = 0; i < SHIFT_PULSES; i++) begin
+      scan_in = 8'(8'h35 * i);
+      scan_pulse();
+    end
+    scan_in = 8'd0;
+
+    // Resets through the bypass, then a capture in reset
+    dsp_rst_n = 1'b0;
+    tone_rst_n = 1'b0;
+    repeat (2) @(negedge dsp_clk);
+    scan_en = 1'b0;
+    repeat (CAPTURE_CYCLES) @(negedge dsp_clk);
+    test_checks++;
+    if (fec_valid || fec_data != '0)
+      test_failed("a capture with dsp_rst_n low leaves the FEC outputs set");
+
+    // Register ring on scan_clk, with cfg_clk running and ring_shift held high between pulses
+    ring_update = 1'b0;
+    ring_shift = 1'b1;
+    ring_in = 8'h5A;
+    cfg_rst_n = 1'b0;
+    scan_pulse();
+    chain = RING_RESET;
+    ring_check(chain[17], "after a scan_clk edge with cfg_rst_n low");
+    cfg_rst_n = 1'b1;
+    #(at(2 * SCAN_PERIOD_PS));
+    ring_check(chain[17], "after cfg_clk edges in test mode");
+    for (int i = 0; i < RING_PULSES; i++) begin
+      ring_in = 8'hA0 + 8'(i);
+      scan_pulse();
+      for (int j = 17; j > 0; j--)
+        chain[j] = chain[j - 1];
+      chain[0] = ring_in;
+      ring_check(chain[17], $sformatf("after shift %0d on scan_clk, the first one after cfg_rst_n rose", i + 1));
+    end
+    ring_shift = 1'b0;
+    ring_in = 8'd0;
+
+    // Back to func with every domain in reset
+    cfg_rst_n = 1'b0;
+    scan_pulse();
+    ring_check(RING_RESET[17], "after a scan_clk edge with cfg_rst_n low");
+    @(negedge dsp_clk);
+    scan_en = 1'b1;
+    repeat (HANDOVER_CYCLES) @(negedge dsp_clk);
+    #(at(100));
+    test_mode = 1'b0;
+    repeat (4) @(negedge dsp_clk);
+    scan_en = 1'b0;
+    repeat (8) @(negedge dsp_clk);
+    test_checks++;
+    if (fec_valid || fec_data != '0)
+      test_failed("the FEC outputs are set after test mode ends with dsp_rst_n low");
+
+    if ($realtime >= at(longint'(test_end - 1) * 1000 + 500))
+      case_error($sformatf("the test-mode sequence ran past the marked lines, which end at %0d", test_end));
+    directing = 1'b0;
   endtask
 
   // RUN
@@ -402,6 +616,7 @@ module shrx_tb;
       run_dsp();
       run_tone();
       run_cfg();
+      run_test_mode();
     join
   endtask
 
@@ -411,18 +626,24 @@ module shrx_tb;
 
     if (case_errors == 0 && dsp_checked == 0)
       case_error("no dsp cycle is checked");
+    if (case_errors == 0 && test_first != 0 && test_checks == 0)
+      case_error("the test-mode sequence checked nothing");
 
     $display("shrx_tb: case %s: %0d dsp cycles with %0d checked, %0d cfg cycles with %0d checked",
              test_name, dsp_cycles, dsp_checked, cfg_cycles, cfg_checked);
     $display("shrx_tb: %0d fec mismatches, %0d ring_out mismatches, %0d assertion failures, %0d case errors",
              fec_mismatches, ring_mismatches, invariant_failures, case_errors);
+    if (test_first != 0)
+      $display("shrx_tb: test mode in dsp lines %0d to %0d: %0d checks, %0d failures",
+               test_first, test_end - 1, test_checks, test_failures);
 
     if (case_errors == 0 && window_first != 0) begin
       words_per_cycle = real'(window_valid) / real'(window_last - window_first + 1);
       $display("FIGURE words_per_cycle %.6f", words_per_cycle);
     end
 
-    if (case_errors == 0 && fec_mismatches == 0 && ring_mismatches == 0 && invariant_failures == 0)
+    if (case_errors == 0 && fec_mismatches == 0 && ring_mismatches == 0 && invariant_failures == 0
+        && test_failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -454,6 +675,8 @@ module shrx_tb;
     cfg_cycles = 0;
     window_first = 0;
     window_last = 0;
+    test_first = 0;
+    test_end = 0;
 
     // Plusargs
     test_name = "";

@@ -29,7 +29,7 @@ def quantize(value):
 # SIGNAL MODEL
 class Channel:
     def __init__(self, rotation=0.0, alpha=0.0, beta=0.0, phase=0.0, amplitude=56.0,
-                 noise=3.0, same_symbols=False):
+                 noise=3.0, same_symbols=False, one_symbol=False):
         c = math.cos(rotation)
         s = math.sin(rotation)
         self.jones = ((c * cis(alpha), -s * cis(-beta)), (s * cis(beta), c * cis(-alpha)))
@@ -37,6 +37,7 @@ class Channel:
         self.amplitude = amplitude
         self.noise = noise
         self.same_symbols = same_symbols
+        self.one_symbol = one_symbol
 
     @classmethod
     def drawn(cls, rng, **fields):
@@ -91,6 +92,8 @@ class Link:
         symbols = self.symbols[index]
         if channel.same_symbols:
             symbols = tuple(symbols[4 * k + (j & 1)] for k in range(4) for j in range(4))
+        if channel.one_symbol:
+            symbols = tuple(symbols[4 * k] for k in range(4) for j in range(4))
         self.sent[block] = symbols
         (j00, j01), (j10, j11) = channel.jones
         gauss = self.noise.gauss
@@ -167,6 +170,7 @@ class Case:
         self.tones = []             # (first tone word, Tone)
         self.workload = (0, 0)
         self.data_lookback = None
+        self.excursion = None       # dsp lines (first, end) that the testbench drives in test mode
 
     # stimulus editing
     def hold_reset(self, domain, first, count):
@@ -253,6 +257,15 @@ class Case:
         block = model.Shrx(self.tone_phase, self.cfg_phase, self.update_samples)
         self.block = block
         self.expected, self.ring = block.run(dsp_lines, tone_lines, cfg_lines)
+
+        # The testbench drives the ports in the excursion, which the model runs as port-down
+        # cycles, so nothing there is judged, and ring_out only once the cfg reset has acted.
+        if self.excursion is not None:
+            first, end = self.excursion
+            for line in range(first, end):
+                self.expected[line] = (0,) + tuple(self.expected[line][1:])
+            for line in range(self.cfg_line(first) - 1, self.cfg_line(end) + 5):
+                self.ring[line] = (0, self.ring[line][1])
         self.dsp_lines = dsp_lines
         self.tone_lines = tone_lines
         self.cfg_lines = cfg_lines
@@ -269,8 +282,12 @@ class Case:
         params = [self.tone_phase, self.cfg_phase, self.cycles, self.cycles, self.cfg_cycles,
                   self.workload[0], self.workload[1], self.update_samples]
         write_lines(directory / "params.hex", ("%08x" % value for value in params))
-        write_lines(directory / "dsp.hex", stream_lines(self.dsp_lines))
-        write_lines(directory / "tone.hex", stream_lines(self.tone_lines))
+        marks = [0] * self.cycles
+        if self.excursion is not None:
+            first, end = self.excursion
+            marks[first:end] = [1] * (end - first)
+        write_lines(directory / "dsp.hex", stream_lines(self.dsp_lines, marks))
+        write_lines(directory / "tone.hex", stream_lines(self.tone_lines, marks))
         cfg_text = []
         for (ring_in, shift, update, reset_pin), (check, ring_out) in zip(self.cfg_lines, self.ring):
             value = ring_in | shift << 8 | update << 9 | reset_pin << 10 | check << 11 | ring_out << 12
@@ -323,9 +340,9 @@ def write_lines(path, lines):
             handle.write("\n")
 
 
-def stream_lines(lines):
-    for word, valid, reset_pin in lines:
-        yield "%034x" % (model.pack_word(word) | valid << 128 | reset_pin << 129)
+def stream_lines(lines, marks):
+    for (word, valid, reset_pin), mark in zip(lines, marks):
+        yield "%034x" % (model.pack_word(word) | valid << 128 | reset_pin << 129 | mark << 130)
 
 
 # REGISTER SETS
@@ -532,6 +549,64 @@ def case_valid_gaps(update_samples):
     return case
 
 
+def case_test_mode(update_samples):
+    case = Case("test_mode", 6600, 333, 2777, 112, update_samples)
+    first = base_registers(data_lookback=40, tone_lookback=30, start_words=5, idle_threshold=0)
+    case.start(first)
+    case.set_channel(0, Channel.drawn(random.Random(1112)))
+    case.set_tone(0, Tone(b_fraction=0.4, offset=offset_for(40, 30)))
+
+    # gaps that close the branch gates at the 24-cycle floor
+    case.drop("data", 1500, 1540)
+    case.drop("tone", 1800, 1830)
+
+    # test-mode excursion, which ends with every domain in reset
+    test_first = 2400
+    test_end = 3200
+    case.excursion = (test_first, test_end)
+    case.drop("data", test_first, test_end)
+    case.drop("tone", test_first, test_end)
+    case.hold_reset("dsp", test_end - 8, 16)
+    case.hold_reset("tone", test_end - 8, 16)
+    cfg_first = case.cfg_line(test_first) + 1
+    cfg_end = case.cfg_line(test_end) + 4
+    case.hold_reset("cfg", cfg_first, cfg_end - cfg_first)
+
+    # RANGE ENDS AFTER THE RESUME
+    # A tone change reaches the aligned words about 200 cycles after its line and a channel change
+    # about 520 cycles after, because of the lookbacks. Lookback 700 reads as 514.
+    fields = dict(data_lookback=700, tone_lookback=200, start_words=0, adapt_enable=0x1F)
+    offset = offset_for(514, 200)
+    case.set_tone(test_end, Tone(offset=offset))
+
+    # With every part carrying one symbol, small mixer outputs drive every coefficient to its
+    # limit, and full-scale outputs then saturate the slicer error.
+    case.program(cfg_end + 3, base_registers(slicer_amplitude=31, mix_shift=11, mimo_shift=2, **fields))
+    case.set_channel(test_end, Channel(one_symbol=True))
+    case.program(case.cfg_line(4600), base_registers(slicer_amplitude=31, mix_shift=6, **fields))
+    case.program(case.cfg_line(4800), base_registers(mix_shift=20, **fields))
+
+    # gain steps beyond both ends, from a large and from a small tone
+    case.set_channel(4600, Channel.drawn(random.Random(1113)))
+    case.program(case.cfg_line(5000), base_registers(agc_shift=0, **fields))
+    case.program(case.cfg_line(5200), base_registers(agc_shift=6, **fields))
+    case.set_tone(5100, Tone(amplitude=110.0, offset=offset))
+    case.set_tone(5250, Tone(amplitude=1.0, offset=offset))
+    case.set_tone(5450, Tone(offset=offset))
+
+    # DC steps of the tone beyond the conditioned range
+    case.program(case.cfg_line(5500), base_registers(dc_shift=2, agc_shift=9, **fields))
+    case.set_tone(5500, Tone(amplitude=20.0, dc_a=(-100, -100), dc_b=(-100, -100), offset=offset))
+    case.set_tone(5600, Tone(amplitude=20.0, dc_a=(100, 100), dc_b=(100, 100), offset=offset))
+    case.set_tone(5700, Tone(amplitude=20.0, dc_a=(-100, -100), dc_b=(-100, -100), offset=offset))
+    case.set_tone(5800, Tone(offset=offset))
+
+    # weight steps beyond both ends
+    case.program(case.cfg_line(6000), base_registers(lo_shift=0, agc_shift=9, **fields))
+    case.program(case.cfg_line(6200), base_registers(agc_shift=9, **fields))
+    return case
+
+
 CASES = (
     case_workload,
     case_port_down,
@@ -544,10 +619,11 @@ CASES = (
     case_mimo_start,
     case_saturation,
     case_valid_gaps,
+    case_test_mode,
 )
 
 
-def build(name=None, update_samples=2):
+def build(name=None, update_samples=1):
     for maker in CASES:
         case = maker(update_samples)
         if name is None or case.name in name:
@@ -556,7 +632,7 @@ def build(name=None, update_samples=2):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases from the reference model.")
-    parser.add_argument("--update-samples", type=int, default=2)
+    parser.add_argument("--update-samples", type=int, default=1)
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--output", type=Path, default=CASES_DIR)
     arguments = parser.parse_args()
