@@ -2,12 +2,13 @@ SHELL = /bin/bash
 export TMPDIR = /tmp
 
 include flow/flow.mk
+include tests/netlist/testmode.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff
+.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff views own-checks
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -43,5 +44,49 @@ picture: place
 
 ci: function place check-floorplan check-floorplan-fails early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES)
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, since with both corners loaded the fast view
+# gets the slow corner's delays.
+VIEWS = build/views
+FLOW_PRINT = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK)
+
+views: gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  name=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  libs=$$($(FLOW_PRINT) print-$$name | sed "s/^$$name: //"); \
+	  lef=$$([ $$corner = slow ] && echo $(VIEWS)/shrx.lef); \
+	  VIEW_LIBS="$$libs" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEW_LIB=$(VIEWS)/shrx_$$corner.lib VIEW_LEF="$$lef" \
+	    openroad -exit flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { cat $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/shrx.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/shrx.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/shrx.spef
+	for mode in func shift capture; do \
+	  cp flow/constraints/$$mode.sdc $(VIEWS)/; \
+	done
+
+# SIGN-OFF
+# The full run rebuilds the block from a clean checkout, runs the sign-off command and then the project's own
+# checks on the routed netlist. Every check runs, and the target fails at the end if any of them failed.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+OWN_CHECKS = scan-sim testmode-sim four-state clock-tree-report idle-power
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED: $(OWN_CHECKS)"
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -1,6 +1,9 @@
 include = "signoff/shrx.limits.toml"
 design = "design.json"
 
+# About 90,000 cells after the tree and hold repair, so every tool gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/shrx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/shrx/base/6_final.odb"
@@ -54,3 +57,38 @@ output_ns = [0.0, 2.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tone_sequencer.gray", "tone_write_pointer[1]", "u_tone_sequencer.fill_flag"]
+reason = "Gray write pointer and fill flag of the tone rings, each bit through two dsp flops. Synthesis merges Gray bit 0 with bit 1 of the binary pointer, which always steps by one."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.u_config_copy.u_flag_sync.data_in"]
+reason = "update toggle of the register ring, through two dsp flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow"]
+reason = "held shadows of the register ring, taken into the dsp copy only after the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "tone_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin asserts asynchronously and is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n", "tone_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed from the pins, which the tester changes only between patterns with the clocks stopped"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are inserted after synthesis"
