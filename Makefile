@@ -3,6 +3,7 @@ export TMPDIR = /tmp
 
 include flow/flow.mk
 include tests/netlist/testmode.mk
+include tests/scan/scan.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8

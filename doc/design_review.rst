@@ -10,7 +10,8 @@ Severity is high where the block would fail its function, a test or a target in
 normal use, medium where it would fail in some conditions, and low where the
 fault would only weaken a result or hide a fault in simulation.
 
-Testbench runs are named as in the testbench. Model checks are property checks
+Testbench runs are named as in the testbench. Netlist simulations run on the
+synthesized and the routed netlist with ``make testmode-sim NETLIST=...``. Model checks are property checks
 of the reference model in ``model/check_model.py``. Runs and scripts that
 do not exist yet are marked planned.
 
@@ -69,8 +70,8 @@ do not exist yet are marked planned.
      - high
      - The tone rings are not written in test mode, and macro read data is treated
        as unknown.
-     - planned: controller netlist simulation of capture with the tone clock
-       0.3 ns early and 0.3 ns late and equal addresses
+     - controller netlist simulation ``r5`` (``make testmode-sim``): tone pulses
+       0.3 ns early and 0.3 ns late with equal addresses give equal read registers
    * - R6
      - Select, pulse gate, root buffer and branch gate took about 165 ps at SS,
        which left about 185 ps for a tree that needs about 300 ps from a
@@ -132,8 +133,9 @@ do not exist yet are marked planned.
      - high
      - The controller sequences both handovers: close the gates, wait, move the
        select, wait, reopen. Only ``scan_clk`` must be quiet.
-     - planned: controller netlist simulation with ``dsp_clk`` edges swept
-       through each handover
+     - controller netlist simulation ``handover``: dsp and tone phases swept over
+       a period in 50 ps steps through both handovers, no runt; bench
+       ``test_mode`` at RTL
    * - S2
      - With the tone wholly in copy B the reset weights (1, 0) give a zero LO and
        a zero gradient, so the weights never move.
@@ -148,14 +150,16 @@ do not exist yet are marked planned.
      - medium
      - When XI and XQ agree, the XQ row is first set to the rotation of the XI
        row, then the Y rows are derived from the repaired X rows.
-     - planned: a model check with XI and XQ started on one source
+     - model check S3: converged, held through port-down, then a 45 degree phase
+       move, with the X repair seen to matter when the complex phases are skipped
    * - S4
      - Both controllers fire from one ``scan_en`` fall, so a dsp synchronizer
        captures the tone write pointer across clocks during at-speed test.
      - high
      - In test mode the Gray pointer and the tone fill flag that enter dsp
        synchronizers are held at zero.
-     - planned: the capture simulation of R5, checking the synchronizer flops
+     - controller netlist simulation ``s4``: every dsp register equal over eight
+       tone phases in capture
    * - S5
      - The Y rows derived from the X rows are fixed only up to a common phase, so
        at 22.5 degrees Y starts 45 degrees off, where YI and YQ can collapse.

@@ -634,8 +634,17 @@ The functional clocks must run in test mode, and ``scan_clk`` must be low from t
 last shift edge until 20 fast cycles after ``scan_en`` rises again. The two capture
 pulses come 7 to 9 fast cycles after ``scan_en`` falls. The tester keeps
 ``scan_en`` low for at least 16 fast cycles. ``test_mode`` changes only while
-``scan_en`` is high and ``scan_clk`` is quiet, and every domain is reset before
-functional traffic resumes after test.
+``scan_en`` is high, ``scan_clk`` is quiet and all three resets are held low, and
+the resets stay low for at least their minimum length after the change.
+
+``test_mode`` moves the select and the gate enables directly, without the
+sequence above, because the controller's sequencer only runs in test mode. A
+change while a functional clock is high can therefore give one short pulse on its
+branches. The netlist simulation shows it at 9 of 20 tone clock phases when
+``test_mode`` falls. A register that the pulse upsets is set again by the
+full-rate edges of the reset that follows, which is longer than every pipeline,
+and the rings are rewritten by the marker fill, so no state survives the pulse. Scan data is
+never taken across a ``test_mode`` change.
 
 In test mode the tone rings are not written, and the Gray pointer and the tone fill
 flag that enter dsp synchronizers are held at zero, so no capture crosses between
