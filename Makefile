@@ -4,6 +4,7 @@ export TMPDIR = /tmp
 include flow/flow.mk
 include tests/netlist/testmode.mk
 include tests/scan/scan.mk
+include tests/macro/macro.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8

@@ -124,7 +124,9 @@ do not exist yet are marked planned.
      - The project's own two-clock model of the macro, which corrupts a read of an
        address being written in either clock.
      - bench ``span_positive`` and ``span_negative`` at the legal extremes, and
-       planned: a forced colliding age, seen to fail once
+       ``make macro-collision``: reads within 100 ps of a write to their address
+       come back inverted, 57 other reads clean, seen failing on a model without
+       the collision logic
    * - S1
      - After capture the select sits on ``dsp_clk`` with the gates closed. When
        ``scan_en`` rises, gate enables that arrive before the select moves let a
@@ -166,5 +168,7 @@ do not exist yet are marked planned.
      - medium
      - A complex Y phase, in which YI adapts as a complex row and YQ follows as
        its rotation.
-     - bench ``mimo_start``, and planned: a model check over common phases of the
-       Y rows
+     - bench ``mimo_start``, and model check S5 over common phases of 0 to 90
+       degrees. It fails: at 22.5 and 67.5 degrees about 2 to 3% of seeds leave a
+       Y output on a mix of three tributaries, with no pair agreeing, so the guard
+       does not act (open, listed with the spurious lock)

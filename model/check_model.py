@@ -31,12 +31,30 @@ S3_DOWN_CYCLES = 500
 S3_REPAIR_WORDS = 1000
 S3_SEED = 3                 # a link seed with which both X outputs settle on XI when unguarded
 
+# S5: the complex phases run longer than in the cases, so that the X rows have settled before the Y rows
+# take their complement. From S5_SETTLE_WORDS after the complex Y phase, over the next
+# S5_CHECKED_WORDS, every output must follow its own tributary and no pair may agree. The phases at
+# which the complement leaves Y 45 deg off get more seeds.
+S5_START_WORDS = 8
+S5_MIMO_SHIFT = 7
+S5_SETTLE_WORDS = 1000
+S5_CHECKED_WORDS = 1000
+S5_PHASES = [7.5 * step for step in range(13)]
+S5_CASE_PHASES = (22.5, 67.5)
+S5_SEEDS = 2
+S5_CASE_SEEDS = 16
+S5_SEED = 9100
+S5_CHANNELS = (("no mixing", {}),
+               ("30 deg mixing", dict(rotation=math.radians(30.0), beta=math.radians(40.0))))
+
 
 # DATAPATH RUNS
 class Run:
-    def __init__(self, channel, tone, registers, words, seed, update_samples=1):
+    def __init__(self, channel, tone, registers, words, seed, update_samples=1, update=None):
         self.link = Link(seed, -10, words + 10)
         self.datapath = model.Datapath(update_samples)
+        if update is not None:
+            self.datapath.mimo_update = update
         self.words = words
         self.outputs = {}
         self.lo = {}
@@ -136,6 +154,19 @@ class YRowsOnly(model.MimoUpdate):
         if self.reloads != reloads:
             self.accumulators[4:8] = xq_row
             self.coefficients = tuple(value >> 8 for value in self.accumulators)
+
+
+class PlainComplement(model.MimoUpdate):
+    """The start without the complex Y phase, so the Y rows enter the free update as the plain complement
+    of the X rows (a bad input for S5)."""
+
+    def _accumulate(self, late, settings):
+        start_words = late[4]
+        if self.phase == model.COMPLEX_Y or (self.phase == model.COMPLEX_X
+                                            and self.phase_count >= 256 * start_words):
+            self.phase = model.FREE
+            self.phase_count = 0
+        super()._accumulate(late, settings)
 
 
 class ResumeRun(Run):
@@ -347,6 +378,126 @@ def check_x_pair_collapse(report, disabled):
                     % (run.reloads, S3_REPAIR_WORDS, pairs or "none", errors))
 
 
+# S5 Y ROWS AT A COMMON PHASE
+def sample_phase(run, first, last, channel):
+    """Phase in degrees of sample 0 of both tributaries at fec_data against the sent symbols carried
+    through the channel."""
+    (j00, j01), (j10, j11) = channel.jones
+    total = 0j
+    for word in range(first, last + 1):
+        fec = run.outputs.get(word)
+        if fec is None:
+            continue
+        symbols = run.link.sent[word]
+        sent_x = complex(symbols[0], symbols[1])
+        sent_y = complex(symbols[2], symbols[3])
+        total += complex(fec[0], fec[4]) * (j00 * sent_x + j01 * sent_y).conjugate()
+        total += complex(fec[8], fec[12]) * (j10 * sent_x + j11 * sent_y).conjugate()
+    return math.degrees(cmath.phase(total))
+
+
+def y_turn(run, first, last):
+    """Angle in degrees between the complex Y output on sample 0 and the nearest QPSK rotation of its
+    source."""
+    totals = [0j, 0j]
+    for word in range(first, last + 1):
+        fec = run.outputs.get(word)
+        if fec is None:
+            continue
+        symbols = run.link.sent[word]
+        output = complex(fec[8], fec[12])
+        totals[0] += output * complex(symbols[0], symbols[1]).conjugate()
+        totals[1] += output * complex(symbols[2], symbols[3]).conjugate()
+    angle = math.degrees(cmath.phase(max(totals, key=abs)))
+    return abs((angle + 45.0) % 90.0 - 45.0)
+
+
+def output_decisions(run, first, last):
+    """Decision error rate of each output against its tributary under the best signed permutation, and
+    the sent tributaries that each output's decisions follow by more than 0.3."""
+    names = ("XI", "XQ", "YI", "YQ")
+    correlation = [[0] * 4 for _ in range(4)]
+    outputs, sent = run.soft(first, last)
+    count = len(outputs)
+    for soft, symbols in zip(outputs, sent):
+        for i in range(4):
+            value = 1 if soft[i] >= 0 else -1
+            for t in range(4):
+                correlation[i][t] += value * symbols[t]
+    order = decision_errors(outputs, sent)[1]
+    errors = [(count - abs(correlation[i][order[i]])) / (2.0 * count) for i in range(4)]
+    parts = []
+    for i in range(4):
+        sources = ["%s%s %.2f" % ("+" if value > 0 else "-", names[t], abs(value) / float(count))
+                   for t, value in enumerate(correlation[i]) if abs(value) > 0.3 * count]
+        parts.append("%s %s" % (names[i], " ".join(sources)))
+    return errors, ", ".join(parts)
+
+
+def check_y_start(report, disabled):
+    complex_x_end = 256 * S5_START_WORDS
+    first = 2 * complex_x_end + S5_SETTLE_WORDS + 1
+    words = first + S5_CHECKED_WORDS - 1
+    adapting = registers(disabled, start_words=S5_START_WORDS, mimo_shift=S5_MIMO_SHIFT)
+    fixed = base_registers(adapt_enable=0x2F, null_words=NULL_WORDS)
+    tone = Tone(b_fraction=0.0)
+    phase_name = "complex Y phase skipped" if "complex_y" in disabled else "complex Y phase"
+    for label, fields in S5_CHANNELS:
+        # The link turns the samples of a word by about 1 deg each, and with one update sample only
+        # sample 0 sets where the rows settle. The channel phase is therefore set from the phase of
+        # sample 0 against the LO, measured with the MIMO update off.
+        reference = Channel(**fields)
+        offset = sample_phase(Run(reference, tone, fixed, 1500, S5_SEED), 500, 1500, reference)
+
+        runs = 0
+        x_failing = []
+        y_failing = []
+        y_agreeing = 0
+        turns = []
+        for phase in S5_PHASES:
+            channel = Channel(phase=math.radians(phase - offset), **fields)
+            turn = []
+            seeds = S5_CASE_SEEDS if phase in S5_CASE_PHASES else S5_SEEDS
+            for seed in range(S5_SEED, S5_SEED + seeds):
+                update = PlainComplement(1) if "complex_y" in disabled else None
+                run = Run(channel, tone, adapting, words, seed, update=update)
+                runs += 1
+                turn.append(y_turn(run, complex_x_end - 200, complex_x_end - 10))
+                pairs = run.agreeing_pairs(first)
+                errors, sources = output_decisions(run, first, words)
+                reloads = run.datapath.mimo_update.reloads
+                entry = (phase, seed, sum(errors) / 4.0, pairs, reloads, sources)
+                if max(errors[0:2]) >= 1e-3 or (0, 1) in pairs:
+                    x_failing.append(entry)
+                    continue
+                y_pairs = [pair for pair in pairs if 2 in pair or 3 in pair]
+                if y_pairs:
+                    y_agreeing += 1
+                if max(errors[2:4]) >= 1e-3 or y_pairs:
+                    y_failing.append(entry)
+            turns.append("%g:%.0f" % (phase, sum(turn) / len(turn)))
+
+        def phases_of(failing):
+            return ", ".join(sorted({"%g" % entry[0] for entry in failing}, key=float)) or "none"
+
+        report.line("S5 X rows (%s)" % label, not x_failing,
+                    "%d of %d runs over common phases 0 to 90 deg with XI or XQ off its tributary, or "
+                    "the two agreeing, over words %d to %d; failing phases (deg) %s; sample 0 at %.1f "
+                    "deg against the LO at channel phase 0"
+                    % (len(x_failing), runs, first, words, phases_of(x_failing), offset))
+        report.line("S5 Y rows (%s)" % label, not y_failing,
+                    "%s, %d of %d runs with settled X rows had YI or YQ with decision errors of 1e-3 "
+                    "or more, or in an agreeing pair (%d runs), over words %d to %d; failing phases "
+                    "(deg) %s" % (phase_name, len(y_failing), runs - len(x_failing), y_agreeing, first,
+                                  words, phases_of(y_failing)))
+        print("NOTE %-26s Y turn from the nearest QPSK rotation at the end of complex X, deg at each "
+              "common phase: %s" % ("S5 Y start (%s)" % label, " ".join(turns)))
+        for phase, seed, errors, pairs, reloads, sources in x_failing + y_failing:
+            print("NOTE %-26s %g deg seed %d: decision errors %.4f, pairs agreeing %s, reloads %d, "
+                  "outputs follow %s" % ("S5 failing run", phase, seed, errors, pairs or "none",
+                                         reloads, sources))
+
+
 # R2 R11 ALIGNMENT THROUGH THE RINGS
 def tagged(index):
     return (1, 0, index & 127, (index >> 7) & 127, (index >> 14) & 127, 0, 0, 0,
@@ -455,10 +606,11 @@ def main():
     parser = argparse.ArgumentParser(description="Check properties of the reference model.")
     parser.add_argument("--seeds", type=int, default=100)
     parser.add_argument("--disable", default="",
-                        help="comma list of null_guard, collapse_guard, start, x_repair (a bad input)")
+                        help="comma list of null_guard, collapse_guard, start, x_repair, complex_y "
+                             "(a bad input)")
     arguments = parser.parse_args()
     disabled = set(filter(None, arguments.disable.split(",")))
-    unknown = disabled - {"null_guard", "collapse_guard", "start", "x_repair"}
+    unknown = disabled - {"null_guard", "collapse_guard", "start", "x_repair", "complex_y"}
     if unknown:
         parser.error("unknown: %s" % ", ".join(sorted(unknown)))
 
@@ -469,6 +621,7 @@ def main():
     check_saturation(report, disabled, largest)
     check_decisions(report, disabled)
     check_x_pair_collapse(report, disabled)
+    check_y_start(report, disabled)
     check_alignment(report)
     check_reset_parity(report)
     print("%d failed, %.0f s" % (report.failures, time.time() - started))
