@@ -27,7 +27,8 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl flow/checks.tcl \
 	flow/hooks/post_global_place.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
-FINAL_INPUTS = $(FLOW_STAMPS)/route.sha
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
 # reruns on a change of content and never on a date alone.
@@ -37,7 +38,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan FORCE
+.PHONY: synth floorplan place cts grt route eco final gds check-floorplan FORCE
 
 $(FLOW_STAMPS)/synth.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS))
@@ -54,7 +55,10 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
 	$(call write_stamp,$(ROUTE_INPUTS))
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call write_stamp,$(ECO_INPUTS))
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco.sha FORCE
 	$(call write_stamp,$(FINAL_INPUTS))
 
 # SYNTHESIS
@@ -98,10 +102,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.od
 	rm -f $(FLOW_RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO ON THE ROUTED DATABASE
+# The ORFS run target does not pass openroad's status on, so the stage is judged by its output.
+eco: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
 
 # FINISHING
 final: $(FLOW_RESULTS)/6_final.odb

@@ -4,10 +4,14 @@ design = "design.json"
 # About 90,000 cells after the tree and hold repair, so every tool gets three times its time-out.
 patience = 3
 
+# The flow's results folder; a copy of the flow can be judged with -D results=...
+[vars]
+results = "build/flow/results/asap7/shrx/base"
+
 [files]
-synth = "build/flow/results/asap7/shrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/shrx/base/6_final.odb"
-gds = "build/flow/results/asap7/shrx/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
