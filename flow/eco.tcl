@@ -21,9 +21,16 @@ proc buffered {bterm} {
   return [expr {[llength $masters] == 1 && ([string match BUF* $master] || [string match HB* $master])}]
 }
 
-set changed_nets {}
+# Every cell's master and place before the changes, to find the nets that must be routed again
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 set port_buffers {}
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# The scan outputs take a delay cell, since their hold against the tester's strobe in shift is short.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set dbu [$block getDbUnitsPerMicron]
 lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] \
   [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
@@ -40,7 +47,8 @@ foreach bterm [$block getBTerms] {
   set outer [odb::dbNet_create $block "[regsub -all {[][]} $name _]port"]
   $outer setSigType [$inner getSigType]
   $bterm connect $outer
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[llength $port_buffers]"]
+  set master [expr {[string match scan_out* $name] ? $delay_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master "port_buffer_[llength $port_buffers]"]
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
@@ -56,25 +64,32 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend port_buffers $buffer
-  lappend changed_nets $inner $outer
 }
 puts "Buffered [llength $port_buffers] ports"
 global_connect
 
+# TIMING REPAIR ON EXTRACTED WIRES
+# The routed wires are extracted, and the last setup and hold misses are repaired against them. The HB
+# delay cells are allowed for hold repair alone.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+repair_timing -setup -setup_margin 15 -repair_tns 100
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells HB*]
+
 # LEGALIZATION
-# Only the new buffers should move, but a neighbour that detailed_placement moves loses its wiring too.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
+# A cell that is new, resized or moved loses the wiring of all its nets.
 detailed_placement
+set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend changed_nets [$iterm getNet]
-      }
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed_nets [$iterm getNet]
     }
   }
 }
