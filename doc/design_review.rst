@@ -80,14 +80,19 @@ do not exist yet are marked planned.
      - One gate per branch with the pulse window in its enable, a plain AO22
        select, SLVT controller, gates and trunk, and the root at the sinks'
        centroid fed by a trunk.
-     - planned: CTS trial, skew script on the routed database at every corner
+     - ``make clock-tree-report`` (run r03): at SS the insertion is 455 ps for
+       ``dsp_clk`` and 373 ps for ``tone_clk``, 322 and 259 ps at FF, so the
+       limit is still missed at SS (open)
    * - R7
      - Gated branches of very different size, built branch by branch, left about
        165 ps of skew against the 80 ps target.
      - high
      - After CTS the short branches get delay buffers at their roots to match the
        longest branch, ahead of timing repair.
-     - planned: CTS trial, skew script with each branch's latency
+     - ``make clock-tree-report`` with each branch's latency (run r03): skew
+       85 ps for ``dsp_clk`` at SS, 75 ps at FF, 44 and 39 ps for ``tone_clk``.
+       The tree builder's own balancing is used, and the delay buffers at the
+       short branches' roots are not built yet (open)
    * - R8
      - Hold padding at about 80 timed inputs per macro, shift hold and 8 to 24%
        growth to routing put the first outline at 57 to 64% utilization and
@@ -95,7 +100,9 @@ do not exist yet are marked planned.
      - medium
      - Outline and ``UPDATE_SAMPLES`` set from the first run through CTS and hold
        repair, HB cells kept for hold repair, per-macro read registers dropped.
-     - planned: trial run record, CI placement check of utilization
+     - runs r02 and r03, and ``scripts/check_floorplan.py`` in CI (utilization
+       and outline). At ``UPDATE_SAMPLES`` = 1 the block has 83,677 cells after
+       routing, against the plan's 53,000 to 57,000
    * - R9
      - On a channel rotated by 45 degrees with 90 degrees of phase, 12 of 16 model
        seeds left two outputs on one tributary after 120,000 words.
