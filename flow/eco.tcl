@@ -68,25 +68,6 @@ foreach bterm [$block getBTerms] {
 puts "Buffered [llength $port_buffers] ports"
 global_connect
 
-# TIMING REPAIR ON EXTRACTED WIRES
-# The routed wires are extracted, and the last setup and hold misses are repaired against them. The HB
-# delay cells are allowed for hold repair alone.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-
-# The port budgets follow the clock arrivals at the port registers, and the written SDC holds the
-# arrivals of the tree's estimate, so the constraints are read again on the extracted wires.
-set ::clock_tree_built 1
-source $::env(SHRX_FLOW_SDC)
-report_worst_slack -max
-report_worst_slack -min
-repair_timing -setup -setup_margin 15 -repair_tns 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells HB*]
-
 # LEGALIZATION
 # A cell that is new, resized or moved loses the wiring of all its nets.
 detailed_placement
@@ -120,4 +101,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
