@@ -10,7 +10,7 @@ SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff views own-checks
+.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff views own-checks macro-view
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -24,15 +24,24 @@ cases:
 model-check:
 	python3 model/check_model.py
 
+# RING MACRO VIEW
+# Every sign-off run reads the macro's Liberty from this run-time copy.
+MACRO_VIEW = build/macro/fakeregfile_128x64.lib
+
+$(MACRO_VIEW): scripts/macro_power_view.py
+	python3 scripts/macro_power_view.py --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib --out $@
+
+macro-view: $(MACRO_VIEW)
+
 # FUNCTION
-bench:
+bench: $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
-function:
+function: $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
-early: place
+early: place $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # The floorplan check must reject a configuration that routes signals on M9.
@@ -87,7 +96,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED: $(OWN_CHECKS)"
 
-signoff: views
+signoff: views $(MACRO_VIEW)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

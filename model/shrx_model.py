@@ -11,6 +11,10 @@ TONE_PERIOD = 1000
 CFG_PERIOD = 5000
 COLLISION_WINDOW = 100
 
+# From an unknown start the branch gate enables and the selects settle at the first edge with a
+# reset pin low, so the outputs are determined from the second such edge.
+RESET_EDGES_TO_DETERMINE = 2
+
 TONE_LIMIT = 127        # conditioned tone parts
 GAIN_LIMIT = 1023       # unsigned gain, 256 = 1.0
 GAIN_RESET = 64
@@ -648,11 +652,13 @@ class ToneSide:
         self.fill_flag = 0
         self.last_write = -1
         self.determined = False
+        self.reset_edges = 0
 
     def edge(self, word, valid, reset_pin):
         if not reset_pin:
             self.synchronizer = [0, 0]
-            self.determined = True
+            self.reset_edges += 1
+            self.determined = self.reset_edges >= RESET_EDGES_TO_DETERMINE
         in_reset = not self.synchronizer[1]
 
         # ring write
@@ -686,6 +692,7 @@ class CfgSide:
         self.flag = 0
         self.pending = 0
         self.determined = False
+        self.reset_edges = 0
 
     @property
     def ring_out(self):
@@ -694,7 +701,8 @@ class CfgSide:
     def edge(self, ring_in, shift, update, reset_pin):
         if not reset_pin:
             self.synchronizer = [0, 0]
-            self.determined = True
+            self.reset_edges += 1
+            self.determined = self.reset_edges >= RESET_EDGES_TO_DETERMINE
         in_reset = not self.synchronizer[1]
         # The flag clears in reset and toggles once at the first edge after it, so the fast
         # domains end on the reset values whatever the flag was.
@@ -750,6 +758,7 @@ class DspSide:
 
         self.in_reset = True
         self.determined = False
+        self.reset_edges = 0
         self.datapath = Datapath(update_samples)
         self.collisions = 0
 
@@ -760,7 +769,8 @@ class DspSide:
         # reset synchronizer, asserted asynchronously in the cycle before
         if not reset_pin:
             self.synchronizer = [0, 0]
-            self.determined = True
+            self.reset_edges += 1
+            self.determined = self.reset_edges >= RESET_EDGES_TO_DETERMINE
         in_sync_reset = not self.synchronizer[1]
         reset = in_sync_reset or self.filling
         self.in_reset = reset

@@ -13,9 +13,12 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# The kit's view with its placeholder internal power set to zero (make macro-view), so that each
+# macro draws the specification's 1.5 mW, given as power.macro_mw.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+lib = { typical = "build/macro/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"

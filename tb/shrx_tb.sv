@@ -7,7 +7,7 @@ module shrx_tb;
 
   localparam int MAX_LINES = 1 << 16;      // longest stimulus file, in lines
   localparam int SHOWN = 10;               // mismatches printed of each kind
-  localparam int RESET_ACTED = 1;          // edges with the reset pin low before outputs are judged
+  localparam int RESET_ACTED = 2;          // edges with the reset pin low before outputs are judged
   localparam int DSP_RESET_CYCLES = 514;   // synchronizer and marker fill after the pin rises
   localparam longint WATCHDOG_PS = 100000;
   localparam longint SCAN_PERIOD_PS = 10000;
@@ -593,9 +593,6 @@ module shrx_tb;
 
   // RUN
   task automatic run_case();
-    // The reset pins fall shortly after time zero, so that a netlist's reset synchronizers see the
-    // falling edge that sets them asynchronously, as a pin held low since power-up would.
-    wait_until(100);
     apply_dsp(0);
     apply_tone(0);
     apply_cfg(0);
@@ -662,13 +659,13 @@ module shrx_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'd0;
-    dsp_rst_n = 1'b1;
+    dsp_rst_n = 1'b0;
     data_valid = 1'b0;
     data_in = '0;
-    tone_rst_n = 1'b1;
+    tone_rst_n = 1'b0;
     tone_valid = 1'b0;
     tone_in = '0;
-    cfg_rst_n = 1'b1;
+    cfg_rst_n = 1'b0;
     ring_in = 8'd0;
     ring_shift = 1'b0;
     ring_update = 1'b0;
