@@ -5,6 +5,7 @@ include flow/flow.mk
 include tests/netlist/testmode.mk
 include tests/scan/scan.mk
 include tests/macro/macro.mk
+include tests/power/power.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
