@@ -80,17 +80,18 @@ do not exist yet are marked planned.
      - One gate per branch with the pulse window in its enable, a plain AO22
        select, SLVT controller, gates and trunk, and the root at the sinks'
        centroid fed by a trunk.
-     - ``make clock-tree-report`` (run r03): at SS the insertion is 455 ps for
-       ``dsp_clk`` and 373 ps for ``tone_clk``, 322 and 259 ps at FF, so the
-       limit is still missed at SS (open)
+     - ``make clock-tree-report`` on the routed r03 database: at SS the
+       insertion is 449.7 ps for ``dsp_clk`` and 349.9 ps for ``tone_clk``, 332.4
+       and 243.5 ps at FF, so the limit is still missed for ``dsp_clk`` (open)
    * - R7
      - Gated branches of very different size, built branch by branch, left about
        165 ps of skew against the 80 ps target.
      - high
      - After CTS the short branches get delay buffers at their roots to match the
        longest branch, ahead of timing repair.
-     - ``make clock-tree-report`` with each branch's latency (run r03): skew
-       85 ps for ``dsp_clk`` at SS, 75 ps at FF, 44 and 39 ps for ``tone_clk``.
+     - ``make clock-tree-report`` with each branch's latency on the routed r03
+       database: skew 101.2 ps for ``dsp_clk`` at SS, 97.1 ps at FF, 48.7 and
+       42.8 ps for ``tone_clk``.
        The tree builder's own balancing is used, and the delay buffers at the
        short branches' roots are not built yet (open)
    * - R8
