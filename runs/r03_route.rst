@@ -191,7 +191,13 @@ Reruns after the run
   ``macro_clock_buffer_22``); VSS passes. The 44 instances over 14 mV all lie around
   the BUFx24 buffers that drive the macro clock pins, two side by side at each macro
   in the bottom and top edge rows.
-* ECO stage with port buffers alone: started on the routed database at 05:25; its
-  state at the end of the session is in the table of runs.
+* ECO stage with the port buffers alone (commit 4c42b29, ``build/flow_eco1``): 17
+  ports buffered, 0.6 um largest move, detailed routing 264, 133 and then 0
+  violations in 35 minutes at 28 GB. Finished to ``6_final`` and judged with
+  ``--only placement,electrical,parasitics,slack,corners,routing,clocks``:
+  placement, electrical (20 of 20), parasitics, corners and routing pass (clocks had
+  not finished when this record was written); slack keeps setup
+  -5.5 ps at the three data inputs, shift hold at ``scan_in`` improves from -68 to
+  -33 ps, and shift output hold is now worst at ``ring_out[6]`` (-41 ps at FF).
 
 Not run: ``make views`` and the hand-off views, ``--record``.

@@ -55,8 +55,10 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 - Timing: three data inputs miss setup by 5.5 ps, and the scan ports miss hold in
-  shift. The ECO stage that repairs both, and adds the 15 missing port buffers, has
-  not routed clean yet, so it stays outside the chain to the GDS (`make eco`).
+  shift. The ECO stage with timing repair stopped in detailed routing; cut back to
+  the 15 missing port buffers (and `cfg_clk`, `test_mode`), it routed clean and
+  passes `electrical`, but stays outside the chain to the GDS (`make eco`) until the
+  timing repair is back in it.
 - Clock slew of 110 ps at five pins of one tone leaf; `dsp_clk` insertion and skew
   over their limits (three tree settings tried, best insertion 435 ps on the
   placement estimate).
