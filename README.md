@@ -64,7 +64,8 @@ Open (each stands in `signoff/pending`):
   placement estimate).
 - IR drop on VDD: 2.51%, around the BUFx24 buffers that drive the macro clock pins in
   the edge rows.
-- `runs/signoff.csv` is not recorded yet.
+- `runs/signoff.csv` is not recorded yet, and `make views` (the hand-off views) has
+  not been run.
 - The block has about 80,000 cells against a plan of about 50,000.
 - Function: the decision-directed MIMO can lock on a wrong mix on some channels
   (`spurious_lock`, and review case S5 fails in 2 to 3% of seeds), and the AGC cannot
