@@ -47,8 +47,8 @@ Closed:
   case named against its test.
 - Reference model with property checks, generated cases, full RTL at
   `UPDATE_SAMPLES` = 1, self-checking testbench with a test-mode run.
-- Flow from RTL to GDS with scan chains, clock tree hooks and routing; hand-off views
-  by `make views`.
+- Flow from RTL to GDS with scan chains, clock tree hooks and routing, and a
+  `make views` target for the hand-off views.
 - Controller netlist simulation (two pulses per capture, no runt, clean return to
   shift, review cases S1, R5 and S4) on the synthesized and the routed netlist; scan
   flush through all eight chains; four-state reset simulation; macro collision test.
