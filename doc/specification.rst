@@ -37,7 +37,9 @@ Clocks and domains
      - every scan chain in shift, and the cfg domain in both test modes
 
 ``tone_clk`` shares the reference of ``dsp_clk`` but has an unknown phase, so the
-two are treated as asynchronous. ``cfg_clk`` is asynchronous to both.
+two are treated as asynchronous. ``cfg_clk`` is asynchronous to both. While
+``test_mode`` is low, ``scan_clk`` reaches no register, so it may run or stop
+freely in functional mode.
 
 Each fast domain has a clock controller (``clock_control``) at its root, described
 under Test modes. In functional mode the controller passes its clock to one gate
@@ -118,6 +120,12 @@ Four rings hold the last 512 words of X, Y, tone A and tone B. Each ring is four
 ``fakeregfile_128x64`` macros behind the ``ring_ram`` wrapper, banked by address
 bits ``[8:7]``. X and Y share one write pointer and one read address, as do A and
 B. Write pointers advance in every cycle of their clock, valid or not.
+
+The data read address is the write pointer plus a read offset. The offset and the
+early and bypass flags of the data read are worked out from the data lookback in the
+cfg domain, when the shadow registers load, and the dsp copy takes them with the
+other settings. They are therefore in force in exactly the cycles in which the data
+lookback would be, and the address is one 9-bit add from the write pointer.
 
 Cycles are numbered per clock. Data word ``n`` is the word held by the data input
 register in dsp cycle ``n``. The ring read registers hold the aligned pair that the

@@ -1,13 +1,14 @@
 // Dsp-side copy of the register ring, loaded from the shadow registers on each update.
 module config_copy #(
-  parameter logic [143:0] RESET_VALUE = '0  // register i at [8i+7:8i]
+  parameter int               WIDTH = 144,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic         clock,           // dsp free branch
   input  logic         reset,           // dsp domain
   input  logic         reset_release,   // the coming edge ends the dsp reset
   input  logic         update_flag,     // cfg domain
-  input  logic [143:0] shadow,          // cfg domain, held while a load can be in progress
-  output logic [143:0] settings
+  input  logic [WIDTH-1:0] shadow,      // cfg domain, held while a load can be in progress
+  output logic [WIDTH-1:0] settings
 );
 
   // UPDATE DETECTION

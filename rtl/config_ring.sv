@@ -16,8 +16,9 @@ module config_ring (
   output logic [4:0] mix_shift,
   output logic [4:0] mimo_shift,
   output logic [4:0] slicer_amplitude,
-  output logic [7:0] data_lookback_low,
-  output logic [1:0] data_lookback_high,
+  output logic [8:0] data_read_offset,  // write pointer to data read address
+  output logic       data_read_early,
+  output logic       data_read_bypass,
   output logic [7:0] tone_lookback_low,
   output logic       tone_lookback_high,
   output logic [7:0] start_words,
@@ -41,9 +42,28 @@ module config_ring (
     8'h03, 8'hFF, 8'h1F, 8'h1F, 8'h1F, 8'h1F, 8'hFF, 8'h1F, 8'h0F
   };
 
+  // DERIVED DATA READ FIELDS
+  // The data read offset and its early and bypass flags are worked out from the data lookback when the
+  // shadows load, on the slow cfg clock. The dsp read address is then one add from the write pointer, and
+  // the fields load into the dsp copy at the same edge as the lookback would.
+  localparam logic [9:0] LOOKBACK_LIMIT = 10'd514;
+
+  function automatic logic [10:0] data_read_fields(input logic [143:0] registers);
+    logic [9:0] lookback;
+    logic [9:0] clamped;
+    logic       early;
+    lookback = {registers[8*8 +: 2], registers[8*7 +: 8]};
+    clamped = lookback > LOOKBACK_LIMIT ? LOOKBACK_LIMIT : lookback;
+    early = clamped[9];
+    // Lookbacks 512 to 514 read the same word three cycles early, at age 509 to 511.
+    return {clamped == 10'd0, early, 9'd0 - clamped[8:0] + {7'd0, early, early}};
+  endfunction
+
+  localparam logic [154:0] SHADOW_RESET = {data_read_fields(RESET_VALUE), RESET_VALUE};
+
   // CHAIN AND SHADOWS
   logic [143:0] chain;
-  logic [143:0] shadow;
+  logic [154:0] shadow;           // registers, then the derived data read fields
   logic         update_flag;
   logic         restart;       // first cycle after the cfg reset
   logic         update;
@@ -53,13 +73,13 @@ module config_ring (
   always_ff @(posedge cfg_clock) begin
     if (!cfg_reset_n) begin
       chain <= RESET_VALUE;
-      shadow <= RESET_VALUE;
+      shadow <= SHADOW_RESET;
       restart <= 1'b1;
     end else begin
       if (ring_shift) begin
         chain <= {chain[135:0], ring_in};
       end else if (ring_update) begin
-        shadow <= chain & USED_BITS;
+        shadow <= {data_read_fields(chain & USED_BITS), chain & USED_BITS};
       end
       restart <= 1'b0;
     end
@@ -78,10 +98,11 @@ module config_ring (
   assign ring_out = chain[143:136];
 
   // DSP COPY
-  logic [143:0] settings;
+  logic [154:0] settings;
 
   config_copy #(
-    .RESET_VALUE (RESET_VALUE)
+    .WIDTH       (155),
+    .RESET_VALUE (SHADOW_RESET)
   ) u_config_copy (
     .clock         (dsp_clock),
     .reset         (dsp_reset),
@@ -98,8 +119,6 @@ module config_ring (
   assign mix_shift = settings[8*4 +: 5];
   assign mimo_shift = settings[8*5 +: 5];
   assign slicer_amplitude = settings[8*6 +: 5];
-  assign data_lookback_low = settings[8*7 +: 8];
-  assign data_lookback_high = settings[8*8 +: 2];
   assign tone_lookback_low = settings[8*9 +: 8];
   assign tone_lookback_high = settings[8*10 +: 1];
   assign start_words = settings[8*11 +: 8];
@@ -109,5 +128,8 @@ module config_ring (
   assign idle_threshold = settings[8*15 +: 8];
   assign gate_enable = settings[8*16 +: 1];
   assign adapt_enable = settings[8*17 +: 6];
+  assign data_read_offset = settings[144 +: 9];
+  assign data_read_early = settings[153];
+  assign data_read_bypass = settings[154];
 
 endmodule

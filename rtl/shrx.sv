@@ -144,8 +144,9 @@ module shrx #(
   logic [4:0] mix_shift;
   logic [4:0] mimo_shift;
   logic [4:0] slicer_amplitude;
-  logic [7:0] data_lookback_low;
-  logic [1:0] data_lookback_high;
+  logic [8:0] data_read_offset;
+  logic       data_read_early;
+  logic       data_read_bypass;
   logic [7:0] tone_lookback_low;
   logic       tone_lookback_high;
   logic [7:0] start_words;
@@ -173,8 +174,9 @@ module shrx #(
     .mix_shift          (mix_shift),
     .mimo_shift         (mimo_shift),
     .slicer_amplitude   (slicer_amplitude),
-    .data_lookback_low  (data_lookback_low),
-    .data_lookback_high (data_lookback_high),
+    .data_read_offset   (data_read_offset),
+    .data_read_early    (data_read_early),
+    .data_read_bypass   (data_read_bypass),
     .tone_lookback_low  (tone_lookback_low),
     .tone_lookback_high (tone_lookback_high),
     .start_words        (start_words),
@@ -227,8 +229,9 @@ module shrx #(
   data_read_control u_data_read_control (
     .clock         (free_clock),
     .reset         (dsp_reset),
-    .lookback_low  (data_lookback_low),
-    .lookback_high (data_lookback_high),
+    .read_offset   (data_read_offset),
+    .early         (data_read_early),
+    .bypass        (data_read_bypass),
     .write_pointer (data_write_pointer),
     .read_address  (data_read_address),
     .read_enable   (data_read_enable),
