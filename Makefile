@@ -9,6 +9,8 @@ include tests/power/power.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
+# After a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS =
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff views own-checks macro-view
@@ -99,6 +101,6 @@ own-checks:
 
 signoff: views $(MACRO_VIEW)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -8,4 +8,5 @@ export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair after the tree aims 10 ps above zero, since routing took 6 ps off the data inputs' setup in run r03.
+export SETUP_SLACK_MARGIN = 10

@@ -1,25 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-# Scan ports are wired after the port buffers are placed, inputs under case analysis get none, and the
-# tree builder leaves a clock port with one load unbuffered. Each such port gets a buffer beside its pin.
-proc port_loads {bterm} {
-  set masters {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    lappend masters [[[$iterm getInst] getMaster] getName]
-  }
-  return $masters
+# PARASITICS
+# One set of extraction rules serves the slow and the fast corner.
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
-
-# A hold delay cell at a port is a buffer too.
-proc buffered {bterm} {
-  set masters [port_loads $bterm]
-  set master [lindex $masters 0]
-  return [expr {[llength $masters] == 1 && ([string match BUF* $master] || [string match HB* $master])}]
-}
+report_worst_slack -max
+report_worst_slack -min
 
 # Every cell's master and place before the changes, to find the nets that must be routed again
 set before {}
@@ -27,54 +18,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set port_buffers {}
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-# The scan outputs take a delay cell, since their hold against the tester's strobe in shift is short.
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
-lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] \
-  [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
-
+# TIMING REPAIR
 remove_fillers
 global_route -start_incremental
-
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [buffered $bterm]} {
-    continue
-  }
-  set name [$bterm getName]
-  set inner [$bterm getNet]
-  set outer [odb::dbNet_create $block "[regsub -all {[][]} $name _]port"]
-  $outer setSigType [$inner getSigType]
-  $bterm connect $outer
-  set master [expr {[string match scan_out* $name] ? $delay_master : $buffer_master}]
-  set buffer [odb::dbInst_create $block $master "port_buffer_[llength $port_buffers]"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $outer
-  }
-
-  # Start on the pin, pulled inside the core, and let legalization find the site.
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $core_x0), $core_x1 - 2 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $core_y0), $core_y1 - 2 * $dbu)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend port_buffers $buffer
-}
-puts "Buffered [llength $port_buffers] ports"
-global_connect
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+set_dont_use [get_lib_cells HB*]
 
 # LEGALIZATION
-# A cell that is new, resized or moved loses the wiring of all its nets.
+# Only new and resized cells may move, so the wiring of the rest stays.
+proc unchanged {inst} {
+  upvar before before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A cell that is new, resized or moved loses the wiring of all its nets.
 set changed_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[unchanged $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -83,7 +59,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check_placement -verbose
 
 # ROUTING
 set changed_nets [lsort -unique $changed_nets]
@@ -95,10 +70,13 @@ foreach net $changed_nets {
 }
 puts "Rerouting [llength $changed_nets] nets"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[llength $changed_nets]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -25,10 +25,11 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha flow/floorplan.py flow/pdn.tcl flow/
 	flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl flow/hooks/post_pdn.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl flow/checks.tcl \
 	flow/hooks/post_global_place.tcl flow/hooks/post_detail_place.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl \
+	flow/hooks/port_buffers.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/route.sha
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
 # reruns on a change of content and never on a date alone.
@@ -58,7 +59,7 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
 	$(call write_stamp,$(ECO_INPUTS))
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco.sha FORCE
 	$(call write_stamp,$(FINAL_INPUTS))
 
 # SYNTHESIS
@@ -102,20 +103,25 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.od
 	rm -f $(FLOW_RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_*
+	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # ECO ON THE ROUTED DATABASE
-# A trial stage, outside the chain to the GDS until it has routed clean once. The ORFS run target does not
-# pass openroad's status on, so the stage is judged by its output.
-eco: $(FLOW_RESULTS)/5_4_eco.odb
+# Timing repair against the routed database's own extraction, which is written in a session of its own,
+# and incremental routing of the changed nets. The ORFS run target does not pass openroad's status on, so
+# each step is judged by its output.
+eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_route.odb
-	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $@
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_input.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(FLOW_RESULTS)/5_4_eco_input.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	test -f $@ -a -f $(FLOW_RESULTS)/5_route.sdc
+	! grep -E "^\[ERROR" $(FLOW_LOGS)/5_5_eco.log
 
 # FINISHING
 final: $(FLOW_RESULTS)/6_final.odb

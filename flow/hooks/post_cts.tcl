@@ -27,6 +27,13 @@ proc clock_tree_leaf_drivers {root} {
 }
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# A small buffer serves the single pin. It stands clear of the core's edge rows, where the supply grid is
+# thinnest, since a BUFx24 at each pin there was the worst spot of static IR drop in run r03.
+set macro_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set edge_clearance [expr {4 * $dbu}]
 set count 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
@@ -45,25 +52,88 @@ foreach entry $::macro_clock_pins {
     error "$net_name has no tree for $inst_name/$pin"
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_buffer_$count"]
+  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$count"]
   set net [odb::dbNet_create $block "macro_clock_$count"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $macro_pin connect $net
   set macro_box [[$block findInst $inst_name] getBBox]
-  set step [expr {3 * [$block getDbUnitsPerMicron]}]
+  set step [expr {3 * $dbu}]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set buffer_x [expr {[$macro_box xMin] - $step}]
   } else {
     set buffer_x [expr {[$macro_box xMax] + $step}]
   }
-  $buffer setLocation $buffer_x $pin_y
+  set buffer_y [expr {min(max($pin_y, [$core yMin] + $edge_clearance), [$core yMax] - $edge_clearance)}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   incr count
 }
 global_connect
 puts "Gave $count macro clock pins a buffer beside a leaf of their tree"
+
+# FAR LEAVES
+# A leaf buffer of the tree can sit at its tap, far from the few registers it drives: in run r03 one drove
+# five tone pointer registers 96 um away, with 110 ps of slew at their clock pins. Such a buffer is moved,
+# with the dummy loads on its net, to the middle of its registers.
+set far_leaf_distance [expr {40 * $dbu}]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend sinks $inst
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set near 0
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $far_leaf_distance} {
+      set near 1
+    }
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$near} {
+    continue
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  foreach inst [concat [list [$driver getInst]] $dummies] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $driver_x + $center_x}] [expr {$y - $driver_y + $center_y}]
+  }
+  incr moved_leaves
+}
+puts "Moved $moved_leaves leaf buffers to their registers"
+
+# PORT BUFFERS
+source $::env(FLOW_DIR)/hooks/port_buffers.tcl
+global_connect
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets follow the clock arrivals at the port registers, so the constraints are read again
