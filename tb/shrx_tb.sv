@@ -69,7 +69,7 @@ module shrx_tb;
   // CASE FILES
   // Each memory is one bit wider than its file and has one spare line. The top bit is set before
   // loading, so a file that is shorter or longer than params.hex says shows up after $readmemh.
-  logic [32:0] params [0:8];
+  logic [32:0] params [0:9];
   logic [136:0] dsp_lines [0:MAX_LINES];
   logic [136:0] tone_lines [0:MAX_LINES];
   logic [20:0] cfg_lines [0:MAX_LINES];
@@ -80,6 +80,7 @@ module shrx_tb;
   real period_ns;
   longint tone_phase_ps;
   longint cfg_phase_ps;
+  longint scan_phase_ps;                   // first scan_clk edge with test_mode low, 0 holds it low
   int dsp_cycles;
   int tone_cycles;
   int cfg_cycles;
@@ -104,6 +105,7 @@ module shrx_tb;
   int dsp_since_reset = 0;
   int test_checks = 0;
   int test_failures = 0;
+  int scan_edges = 0;
   bit directing = 0;
 
   // TIME
@@ -172,14 +174,14 @@ module shrx_tb;
   task automatic load_params();
     string path;
     path = {case_folder, "params.hex"};
-    for (int i = 0; i <= 8; i++)
+    for (int i = 0; i <= 9; i++)
       params[i] = {1'b1, 32'd0};
     if (!readable(path)) begin
       case_error({"cannot open ", path});
       return;
     end
     $readmemh(path, params);
-    length_check("params.hex", 8, params[7][32], params[8][32]);
+    length_check("params.hex", 9, params[8][32], params[9][32]);
     if (case_errors != 0)
       return;
 
@@ -190,11 +192,14 @@ module shrx_tb;
     cfg_cycles = int'(params[4][31:0]);
     window_first = int'(params[5][31:0]);
     window_last = int'(params[6][31:0]);
+    scan_phase_ps = longint'(params[8][31:0]);
 
     if (tone_phase_ps <= 0 || tone_phase_ps >= 1000)
       case_error($sformatf("tone_phase_ps %0d is outside 1 to 999", tone_phase_ps));
     if (cfg_phase_ps <= 0 || cfg_phase_ps >= 5000)
       case_error($sformatf("cfg_phase_ps %0d is outside 1 to 4999", cfg_phase_ps));
+    if (scan_phase_ps < 0 || scan_phase_ps >= SCAN_PERIOD_PS)
+      case_error($sformatf("scan_phase_ps %0d is outside 0 to %0d", scan_phase_ps, SCAN_PERIOD_PS - 1));
     count_check("dsp.hex", dsp_cycles);
     count_check("tone.hex", tone_cycles);
     count_check("cfg.hex", cfg_cycles);
@@ -284,6 +289,10 @@ module shrx_tb;
     end
     if (test_first == 0)
       return;
+    if (scan_phase_ps != 0) begin
+      case_error("scan_clk runs in functional mode in a case with test-mode lines, which need it quiet");
+      return;
+    end
     if (test_first < 16 || test_end == 0 || test_end - test_first < TEST_LINES || tone_cycles != dsp_cycles) begin
       case_error($sformatf("test-mode lines %0d to %0d leave no room for the sequence", test_first, test_end));
       return;
@@ -427,6 +436,20 @@ module shrx_tb;
     end
   endtask
 
+  // With test_mode low, scan_clk must reach no register, so it may run through a whole case.
+  task automatic run_scan();
+    if (scan_phase_ps == 0)
+      return;
+    for (longint k = 0; k * SCAN_PERIOD_PS + scan_phase_ps <= end_ps; k++) begin
+      wait_until(k * SCAN_PERIOD_PS + scan_phase_ps);
+      scan_clk = 1'b1;
+      scan_edges++;
+
+      wait_until(k * SCAN_PERIOD_PS + scan_phase_ps + SCAN_PERIOD_PS / 2);
+      scan_clk = 1'b0;
+    end
+  endtask
+
   task automatic run_cfg();
     for (longint k = 1; k * 5000 + cfg_phase_ps <= end_ps; k++) begin
       wait_until(k * 5000 + cfg_phase_ps);
@@ -498,6 +521,23 @@ module shrx_tb;
     #(at(SCAN_PERIOD_PS / 2 - 3000));
   endtask
 
+  // In shift scan_clk is the only clock of every register that drives an output, so the outputs
+  // may move at its rising edge and nowhere else.
+  task automatic shift_pulse();
+    logic [104:0] settled;
+
+    #(at(3000));
+    scan_clk = 1'b1;
+    #(at(100));
+    settled = {ring_out, fec_valid, fec_data};
+    #(at(SCAN_PERIOD_PS / 2 - 100));
+    scan_clk = 1'b0;
+    #(at(SCAN_PERIOD_PS / 2 - 3000));
+    test_checks++;
+    if ({ring_out, fec_valid, fec_data} != settled)
+      test_failed("outputs moved between two rising edges of scan_clk in shift");
+  endtask
+
   task automatic ring_check(input logic [7:0] expected, input string step);
     test_checks++;
     if (ring_out != expected)
@@ -531,10 +571,11 @@ module shrx_tb;
     scan_en = 1'b1;
     hold_output(HANDOVER_CYCLES, step_output(test_first + 3), "on the return to shift");
 
-    // Shift. After scan insertion the outputs show chain contents here, so nothing is judged.
+    // Shift. After scan insertion the outputs show chain contents here, so only the times at which
+    // they move are judged.
     for (int i = 0; i < SHIFT_PULSES; i++) begin
       scan_in = 8'(8'h35 * i);
-      scan_pulse();
+      shift_pulse();
     end
     scan_in = 8'd0;
 
@@ -616,6 +657,7 @@ module shrx_tb;
       run_dsp();
       run_tone();
       run_cfg();
+      run_scan();
       run_test_mode();
     join
   endtask
@@ -628,11 +670,15 @@ module shrx_tb;
       case_error("no dsp cycle is checked");
     if (case_errors == 0 && test_first != 0 && test_checks == 0)
       case_error("the test-mode sequence checked nothing");
+    if (case_errors == 0 && scan_phase_ps != 0 && scan_edges == 0)
+      case_error("scan_clk was to run in functional mode but made no edge");
 
     $display("shrx_tb: case %s: %0d dsp cycles with %0d checked, %0d cfg cycles with %0d checked",
              test_name, dsp_cycles, dsp_checked, cfg_cycles, cfg_checked);
     $display("shrx_tb: %0d fec mismatches, %0d ring_out mismatches, %0d assertion failures, %0d case errors",
              fec_mismatches, ring_mismatches, invariant_failures, case_errors);
+    if (scan_phase_ps != 0)
+      $display("shrx_tb: scan_clk ran with test_mode low from %0d ps: %0d rising edges", scan_phase_ps, scan_edges);
     if (test_first != 0)
       $display("shrx_tb: test mode in dsp lines %0d to %0d: %0d checks, %0d failures",
                test_first, test_end - 1, test_checks, test_failures);

@@ -153,11 +153,14 @@ def decision_errors(outputs, sent):
 
 # CASE
 class Case:
-    def __init__(self, name, cycles, tone_phase, cfg_phase, seed, update_samples):
+    def __init__(self, name, cycles, tone_phase, cfg_phase, seed, update_samples, scan_phase=0):
         self.name = name
         self.cycles = cycles
         self.tone_phase = tone_phase
         self.cfg_phase = cfg_phase
+        # A running scan_clk should rise while cfg_clk is high, where a cfg clock that also took it
+        # would lose an edge rather than take one early.
+        self.scan_phase = scan_phase    # first scan_clk edge in ps, or 0 to hold it low
         self.seed = seed
         self.update_samples = update_samples
         self.cfg_cycles = (cycles * model.DSP_PERIOD - cfg_phase) // model.CFG_PERIOD
@@ -280,7 +283,7 @@ class Case:
     def write(self, directory):
         directory.mkdir(parents=True, exist_ok=True)
         params = [self.tone_phase, self.cfg_phase, self.cycles, self.cycles, self.cfg_cycles,
-                  self.workload[0], self.workload[1], self.update_samples]
+                  self.workload[0], self.workload[1], self.update_samples, self.scan_phase]
         write_lines(directory / "params.hex", ("%08x" % value for value in params))
         marks = [0] * self.cycles
         if self.excursion is not None:
@@ -380,7 +383,7 @@ def case_port_down(update_samples):
 
 
 def case_reset_each(update_samples):
-    case = Case("reset_each", 20000, 700, 4321, 103, update_samples)
+    case = Case("reset_each", 20000, 700, 4321, 103, update_samples, scan_phase=5500)
     registers = base_registers(data_lookback=100, tone_lookback=40)
     case.start(registers)
     case.set_channel(0, Channel.drawn(random.Random(1100)))
@@ -442,7 +445,7 @@ def case_reset_together(update_samples):
 
 
 def case_ring_update(update_samples):
-    case = Case("ring_update", 14000, 250, 1777, 105, update_samples)
+    case = Case("ring_update", 14000, 250, 1777, 105, update_samples, scan_phase=3100)
     registers = base_registers(data_lookback=150, tone_lookback=60)
     case.start(registers)
     case.set_channel(0, Channel.drawn(random.Random(1105)))
@@ -534,7 +537,7 @@ def case_saturation(update_samples):
 
 
 def case_valid_gaps(update_samples):
-    case = Case("valid_gaps", 12000, 1, 2003, 111, update_samples)
+    case = Case("valid_gaps", 12000, 1, 2003, 111, update_samples, scan_phase=3300)
     case.start(base_registers(data_lookback=50, tone_lookback=300))
     case.set_channel(0, Channel.drawn(random.Random(1111)))
     case.set_tone(0, Tone(b_fraction=0.5, offset=offset_for(50, 300)))
