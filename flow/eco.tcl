@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # One set of extraction rules serves the slow and the fast corner.
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco_input.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 report_worst_slack -max
 report_worst_slack -min
