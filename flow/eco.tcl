@@ -19,11 +19,13 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING REPAIR
+# The ECO mends misses alone, with no margin, so that a clean database is written back unchanged: every
+# rerouted net is a risk for the router (DRT-1231 on an untouched pin in this run's first try).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
 set_dont_use [get_lib_cells HB*]
 
 # LEGALIZATION
