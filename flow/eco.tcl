@@ -76,6 +76,23 @@ if {[llength $changed_nets]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# PORT NETS
+# A port must sit on the net of its own name, or the written netlist gives the name to the buffered side:
+# the post-CTS port buffers of this run left the port on a net named NAMEport.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename "[regsub -all {[][]} $name _]buffered"
+  }
+  $net rename $name
+  puts "Port $name on its own net"
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
