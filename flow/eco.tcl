@@ -77,21 +77,7 @@ if {[llength $changed_nets]} {
 }
 
 # PORT NETS
-# A port must sit on the net of its own name, or the written netlist gives the name to the buffered side:
-# the post-CTS port buffers of this run left the port on a net named NAMEport.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
-  }
-  set other [$block findNet $name]
-  if {$other ne "NULL"} {
-    $other rename "[regsub -all {[][]} $name _]buffered"
-  }
-  $net rename $name
-  puts "Port $name on its own net"
-}
+source $::env(FLOW_DIR)/port_nets.tcl
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -28,7 +28,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/scan.tcl flow/checks.tcl \
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl \
 	flow/hooks/port_buffers.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/port_nets.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage

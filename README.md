@@ -8,35 +8,40 @@ polarizations with an adaptive 4x4 real MIMO. It runs at 1.0 GHz, one 128-bit wo
 per cycle, and sends 96 bits of 6-bit soft values per cycle to the FEC. The flow is
 OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
-![routed layout](runs/images/r03_route.png)
+![routed layout](runs/images/r04_route.png)
 
-The block is **not signed off**. It is routed to GDS, and the first full `signoff`
-run on it ended in SIGNOFF FAIL with six checks failing; one of them (gate-level
-simulation) passes since, the others stand in `signoff/pending`. The figures come from
-run r03 (`runs/r03_route.rst`): the database was built from the files of commit
-53f719e and judged with the sign-off configuration and constraints of commit
-7ad9d14, unless a row names another source. RTL freeze is declared at commit
-53f719e.
+The block is **not signed off**. It is routed to GDS, and the last full `signoff`
+run on it ended in SIGNOFF FAIL: three checks failed only because their pending rows
+no longer had a miss (the rows are removed since, and that rerun has not been made),
+and slack and clocks stay open. The figures come from run r04
+(`runs/r04_route.rst`): RTL of commit f47fd74, flow of commit b800e35, judged with the
+sign-off configuration of that commit. The run's routed database was lost to a
+rebuild before the ECO stage could run on it again, so the database judged is the
+run's finished database with the ECO's port-net pass applied by script; a whole
+rebuild with the pass inside the chain has not been made. `runs/signoff.csv` holds
+that run's figures.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 word per cycle | 1.0000 (`bench_words_per_cycle`) | bench `workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | -5.5 ps at 3 data inputs (func, capture); shift met | r03 `slack` |
-| Hold at SS and FF | >= 0 | func and capture met; shift -68 ps at `scan_in`, -42 ps at `scan_out` | r03 `slack` |
-| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 101.2 ps at SS, 97.1 ps at FF; `tone_clk` 48.7 and 42.8 ps | `make clock-tree-report`, r03 routed database |
-| Insertion per fast domain | 350 ps | `dsp_clk` 449.7 ps at SS, 332.4 ps at FF; `tone_clk` 349.9 and 243.5 ps | same |
-| Idle standard-cell power | at most 15% of full load | 14.05% (7.75 against 55.18 mW) | `make idle-power`, r03 routed netlist and SPEF |
-| SLVT share | at most 28% of cells | 13.3% of 83,677 cells | r03 final database |
-| Utilization, aspect | 53%, 3:2 | core 215.46 x 143.64 um (1.500); cells 11,170 um2 | r03 `placement` |
-| Static IR drop | at most 2% per rail | VDD 2.51%, VSS under 2%, at 79.7 mW with 1.5 mW a macro (3.86% with the kit view's placeholder macro power) | r03 `ir`, rerun after commit 1cd55b4 |
-| Signals on M1 to M7 | M7 | met | r03 `routing` |
-| Size | about 50,000 placed cells | 79,460 synthesized, 83,677 after routing | r03 |
+| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +9.3 ps | r04 `slack` |
+| Hold at SS and FF | >= 0 | func and capture met; shift -36.3 ps at FF at `scan_out[7]` alone | r04 `slack` |
+| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 78.5 ps at SS, 64.5 ps at FF; `tone_clk` 64.3 and 61.1 ps | `make clock-tree-report`, r04 |
+| Insertion per fast domain | 350 ps | `dsp_clk` 424.9 ps at SS, 294.8 ps at FF; `tone_clk` 348.7 and 240.1 ps | same |
+| Clock slew | 60 ps at TT | 66.7 ps at 2 tone pointer pins | r04 `clocks` |
+| Idle standard-cell power | at most 15% of full load | 12.83% (7.00 against 54.55 mW) | `make idle-power`, r04 |
+| SLVT share | at most 28% of cells | 14.6% of 83,557 cells | r04 final database |
+| Utilization, aspect | 53%, 3:2 | core 215.46 x 143.64 um (1.500); cells 11,191 um2 | r04 `placement` |
+| Static IR drop | at most 2% per rail | both rails pass at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | r04 `ir` |
+| Placed setup (trial target) | >= -50 ps | -5.85 ps at SS, func, ideal clocks | r04 placement |
+| Signals on M1 to M7 | M7 | met | r04 `routing` |
+| Size | about 50,000 placed cells | 79,863 synthesized, 83,557 after routing | r04 |
 
-Other sign-off checks of run r03 that passed, and gatesim on rerun: lock, design, bench (12 runs), coverage
-(99.6% of lines, 98.9% of branches), mutants (26 of 30 and 19 of 20), size,
-structure, crossings, equiv, rtl, placement, macros, grid, routing, power, drc
+Other sign-off checks of run r04 that passed: lock, design, bench (12 runs),
+coverage, mutants (26 of 30 and 19 of 20), size, structure, crossings, equiv, rtl,
+gatesim (24 of 24), placement, macros, grid, routing, power, electrical, drc
 (stock-block rule classes aside, on 66 of 330 windows), lvs (traced pins, as the kit
 has no LVS deck), corners, parasitics, constrained, sdc, exceptions and goals.
 
@@ -47,39 +52,34 @@ Closed:
   case named against its test.
 - Reference model with property checks, generated cases, full RTL at
   `UPDATE_SAMPLES` = 1, self-checking testbench with a test-mode run.
-- Flow from RTL to GDS with scan chains, clock tree hooks and routing, and a
-  `make views` target for the hand-off views.
+- Flow from RTL to GDS with scan chains, clock tree hooks, routing and an ECO stage
+  that repairs against its own extraction, and a `make views` target for the
+  hand-off views (run once, on the r04 database before the port-net pass).
 - Controller netlist simulation (two pulses per capture, no runt, clean return to
-  shift, review cases S1, R5 and S4) on the synthesized and the routed netlist; scan
-  flush through all eight chains; four-state reset simulation; macro collision test.
+  shift, review cases S1, R5 and S4), scan flush through all eight chains, four-state
+  reset simulation and macro collision test, all passing on the r04 netlist.
+- Placed setup, IR drop, port buffers, skew and setup at every port, from run r03's
+  list.
 
 Open (each stands in `signoff/pending`):
-- Timing: three data inputs miss setup by 5.5 ps, and the scan ports miss hold in
-  shift. The ECO stage with timing repair stopped in detailed routing; cut back to
-  the 15 missing port buffers (and `cfg_clk`, `test_mode`), it routed clean and
-  passes `electrical`, but stays outside the chain to the GDS (`make eco`) until the
-  timing repair is back in it.
-- Clock slew of 110 ps at five pins of one tone leaf; `dsp_clk` insertion and skew
-  over their limits (three tree settings tried, best insertion 435 ps on the
-  placement estimate).
-- IR drop on VDD: 2.51%, around the BUFx24 buffers that drive the macro clock pins in
-  the edge rows.
-- `runs/signoff.csv` is not recorded yet, and `make views` (the hand-off views) has
-  not been run.
+- Shift output hold at the end of the cfg chain (`scan_out[7]`, -36.3 ps at FF).
+- Clock slew of 66.7 ps at two tone pointer pins, and `dsp_clk` insertion of
+  424.9 ps at SS (four tree trials recorded in runs r03 and r04).
+- A whole rebuild with the port-net pass in the ECO stage, and a sign-off run
+  without the three removed rows.
 - The block has about 80,000 cells against a plan of about 50,000.
 - Function: the decision-directed MIMO can lock on a wrong mix on some channels
   (`spurious_lock`, and review case S5 fails in 2 to 3% of seeds), and the AGC cannot
   recover from a zero gain at large `agc_shift`.
-- Placement alone misses setup by 66.7 ps on the data read address (closed by repair
-  after the tree).
+- Five mutants survive the bench; each changes nothing at the ports
+  (`mutant_survivors`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 53f719e, the RTL of run r03. A later RTL change needs a
-reason from a report, a review finding or a failing test, written in its commit and
-its run record. The candidates known now are the data read address, which misses
-setup by 66.7 ps at placement (`placed_setup`), and the MIMO start, which can lock
-on a wrong mix (`spurious_lock`, `s5_y_rows`).
+The RTL was frozen at commit 53f719e. Commit f47fd74 changed it for the placed setup
+miss of run r03 at the data read address (the reason is in that commit and in
+`runs/r04_route.rst`); the RTL of run r04 is the frozen RTL now. The candidate left
+is the MIMO start, which can lock on a wrong mix (`spurious_lock`, `s5_y_rows`).
 
 ## Building
 
@@ -97,7 +97,7 @@ and Python 3.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the mode SDCs in `build/views/` |
 | `make testmode-sim`, `make scan-sim`, `make four-state` | the project's own netlist and reset simulations |
 | `make clock-tree-report`, `make idle-power` | skew, insertion and idle power |
-| `make signoff` | full rebuild, `signoff run`, and the project's own checks (hours) |
+| `make signoff` | full rebuild, `signoff run`, and the project's own checks (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
