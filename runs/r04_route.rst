@@ -156,7 +156,7 @@ with its netlist written again. This is the database judged below. The pass rena
       setup_slack_ns=0.009286 hold_slack_ns=-0.036331 timed_endpoints=50367
 
     FAIL ir, electrical, record: only "nothing fails under the pending row: remove
-         the row"; the rows are removed
+         the row"; the rows are removed, and --only electrical,ir then passes both
     OPEN slack  output_hold/shift/FF: -0.036331 ns, ring_out[7] to scan_out[7], 1 endpoint
     OPEN clocks slew/func/TT: 66.697 ps (at most 60), tone_write_pointer[2]/CLK, 2 pins
     PASS structure, gatesim (24 of 24), drc, lvs, equiv, rtl, crossings, mutants,

@@ -12,7 +12,8 @@ OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
 The block is **not signed off**. It is routed to GDS, and the last full `signoff`
 run on it ended in SIGNOFF FAIL: three checks failed only because their pending rows
-no longer had a miss (the rows are removed since, and that rerun has not been made),
+no longer had a miss (the rows are removed since, and `--only electrical,ir` then
+passes both; `record` was not run again),
 and slack and clocks stay open. The figures come from run r04
 (`runs/r04_route.rst`): RTL of commit f47fd74, flow of commit b800e35, judged with the
 sign-off configuration of that commit. The run's routed database was lost to a
@@ -65,7 +66,7 @@ Open (each stands in `signoff/pending`):
 - Shift output hold at the end of the cfg chain (`scan_out[7]`, -36.3 ps at FF).
 - Clock slew of 66.7 ps at two tone pointer pins, and `dsp_clk` insertion of
   424.9 ps at SS (four tree trials recorded in runs r03 and r04).
-- A whole rebuild with the port-net pass in the ECO stage, and a sign-off run
+- A whole rebuild with the port-net pass in the ECO stage, and a full sign-off run
   without the three removed rows.
 - The block has about 80,000 cells against a plan of about 50,000.
 - Function: the decision-directed MIMO can lock on a wrong mix on some channels
