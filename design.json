@@ -44,15 +44,15 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=port_down",
+      "+test=port_down,collapse_reload,same_payload",
       "+test=reset_each",
       "+test=reset_together",
-      "+test=ring_update",
+      "+test=ring_update,phase_boundaries,start_words_change",
       "+test=span_positive",
       "+test=span_negative",
       "+test=tone_split",
-      "+test=mimo_start,mimo_wrong_lock_start",
-      "+test=saturation,agc_zero_gain",
+      "+test=mimo_start,mimo_wrong_lock_start,level_low,level_high",
+      "+test=saturation,agc_zero_gain,coefficient_limit,agc_target_max",
       "+test=valid_gaps",
       "+test=test_mode"
     ]

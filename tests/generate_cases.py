@@ -16,6 +16,9 @@ import shrx_model as model  # noqa: E402
 CASES_DIR = ROOT / "tests" / "cases"
 TWO_PI = 2.0 * math.pi
 LATENCY = 15                # aligned word to fec_data
+UPDATE_LATENCY = 17         # aligned word to the edge that ends its MIMO update
+ACQUISITION_WINDOW = 250    # words in each window that the acquisition time is judged on
+ERROR_LIMIT = 0.01
 
 
 def cis(angle):
@@ -177,6 +180,7 @@ class Case:
         self.observer = None
         self.requirement = None     # summary figures to (passed, text)
         self.settle = 2000          # last cycles judged in the summary
+        self.frequency = TWO_PI / 360.0     # link phase turn per sample
 
     # stimulus editing
     def hold_reset(self, domain, first, count):
@@ -228,7 +232,7 @@ class Case:
         offsets = [tone.offset for _, tone in self.tones]
         first = 1 - max(offsets) - 4
         last = self.cycles + 1 - min(offsets) + 4
-        link = Link(self.seed, min(first, 0), max(last, self.cycles + 2))
+        link = Link(self.seed, min(first, 0), max(last, self.cycles + 2), frequency=self.frequency)
         self.link = link
         filler = random.Random(self.seed + 104729)
         channels = sorted(self.channels, key=lambda entry: entry[0])
@@ -275,6 +279,52 @@ class Case:
         self.dsp_lines = dsp_lines
         self.tone_lines = tone_lines
         self.cfg_lines = cfg_lines
+
+    def trace(self):
+        """Phase, count, reloads and accumulators of the MIMO update, and the gain and tone power, after
+        every dsp edge of the case as it stands."""
+        states = [None]
+        saved = self.observer
+
+        def observe(edge, block):
+            datapath = block.dsp.datapath
+            update = datapath.mimo_update
+            states.append((update.phase, update.phase_count, update.reloads, tuple(update.accumulators),
+                           datapath.tone_condition.gain, datapath.tone_condition.power[1]))
+            if saved is not None:
+                saved(edge, block)
+
+        self.observer = observe
+        self.run()
+        self.observer = saved
+        return states
+
+    def window_errors(self, first_cycle, skip, window=ACQUISITION_WINDOW, last_cycle=None):
+        """Decision errors in each window of valid outputs, from the valid output number skip counted
+        from first_cycle on, a short tail joining the window before it."""
+        lookback = self.block.dsp.settings.data_lookback
+        samples = []
+        count = 0
+        for cycle in range(first_cycle, last_cycle or self.cycles):
+            check, fec_valid, fec = self.expected[cycle]
+            if not fec_valid:
+                continue
+            count += 1
+            if count < skip:
+                continue
+            symbols = self.link.sent[cycle - LATENCY - 2 - lookback]
+            samples.append(([(fec[k], fec[4 + k], fec[8 + k], fec[12 + k]) for k in range(4)],
+                            [symbols[4 * k:4 * k + 4] for k in range(4)]))
+        starts = list(range(0, len(samples), window))
+        if len(starts) > 1 and len(samples) - starts[-1] < window // 2:
+            starts.pop()
+        results = []
+        for index, start in enumerate(starts):
+            end = starts[index + 1] if index + 1 < len(starts) else len(samples)
+            outputs = [value for entry in samples[start:end] for value in entry[0]]
+            sent = [value for entry in samples[start:end] for value in entry[1]]
+            results.append(decision_errors(outputs, sent)[0])
+        return results
 
     def throughput_window(self):
         first = self.cycles
@@ -673,6 +723,314 @@ def case_agc_zero_gain(update_samples):
     return case
 
 
+# ACQUISITION AT THE ENDS OF THE LEVEL WINDOW
+# A tributary of amplitude x per part at data_in reaches the MIMO input at about x / 4 with the
+# default target and mix_shift 8. The link noise is scaled with the level, so that only the level
+# moves against the stated conditions.
+LEVEL_NOMINAL = 14.0
+ACQUISITION_WORDS = 576     # ok words after a reset at start_words 1
+
+
+def level_channel(level, noise=3.0, **fields):
+    return Channel(amplitude=4.0 * level, noise=noise * level / LEVEL_NOMINAL, **fields)
+
+
+def acquisition_requirement(case, first_cycle, skip, last_cycle=None):
+    def requirement(figures):
+        errors = case.window_errors(first_cycle, skip, last_cycle=last_cycle)
+        worst = max(errors) if errors else None
+        text = "none" if worst is None else "%.4f" % worst
+        return (worst is not None and worst < ERROR_LIMIT,
+                "worst decision errors %s in %d windows of %d words from ok word %d (limit %.2f)"
+                % (text, len(errors), ACQUISITION_WINDOW, skip, ERROR_LIMIT))
+    return requirement
+
+
+def case_level(name, update_samples, channel, tone_phase, cfg_phase, seed):
+    case = Case(name, 2400, tone_phase, cfg_phase, seed, update_samples)
+    case.start(base_registers(data_lookback=4, tone_lookback=3))
+    case.set_channel(0, channel)
+    case.set_tone(0, Tone(b_fraction=0.0, offset=offset_for(4, 3)))
+    case.requirement = acquisition_requirement(case, 0, ACQUISITION_WORDS)
+    return case
+
+
+def case_level_low(update_samples):
+    # On an identity channel one coefficient carries the whole output, so it needs 2.0 at level 8.
+    return case_level("level_low", update_samples, level_channel(8.0), 140, 2713, 115)
+
+
+def case_level_high(update_samples):
+    # Each part carries all four tributaries at half weight, so two in phase reach 31 at level 15.5.
+    channel = level_channel(15.5, rotation=math.pi / 4, alpha=math.pi / 4, beta=math.pi / 4)
+    return case_level("level_high", update_samples, channel, 760, 3187, 116)
+
+
+# PHASE EVENTS OF THE MIMO UPDATE
+def data_line(aligned, data_lookback):
+    """Stimulus line of the data word that is aligned in the given dsp cycle."""
+    return aligned - 3 - data_lookback
+
+
+def first_edge(states, test, after=0):
+    for edge in range(max(after, 1) + 1, len(states)):
+        if test(states[edge - 1], states[edge]):
+            return edge
+    raise ValueError("the traced event does not occur")
+
+
+def advance_to(phase):
+    return lambda before, after: before[0] != phase and after[0] == phase and after[2] == before[2]
+
+
+def reload_edge(before, after):
+    return after[2] != before[2]
+
+
+def count_reaches(phase, count):
+    return lambda before, after: after[0] == phase and after[1] >= count
+
+
+def drop_aligned(case, cycles, data_lookback):
+    for aligned in cycles:
+        line = data_line(aligned, data_lookback)
+        case.drop("data", line, line + 1)
+
+
+def program_at(case, cycle, registers):
+    """Shift a chain so that its update is sampled shortly before the given dsp cycle."""
+    return case.program(case.cfg_line(cycle) - 19, registers)
+
+
+def case_phase_boundaries(update_samples):
+    case = Case("phase_boundaries", 8000, 530, 2609, 117, update_samples)
+    lookbacks = dict(data_lookback=24, tone_lookback=12)
+    case.start(base_registers(**lookbacks))
+    case.set_channel(0, Channel.drawn(random.Random(1117)))
+    case.set_tone(0, Tone(b_fraction=0.3, offset=offset_for(24, 12)))
+
+    # At each advance a gap of two words just ahead of the advancing word, and words that are not
+    # ok among the three behind it, which are in flight with the error of the old phase.
+    after = 0
+    for phase in (model.COMPLEX_Y, model.FREE):
+        edge = first_edge(case.trace(), advance_to(phase), after)
+        drop_aligned(case, (edge - UPDATE_LATENCY - 1, edge - UPDATE_LATENCY - 2), 24)
+        edge = first_edge(case.trace(), advance_to(phase), after)
+        aligned = edge - UPDATE_LATENCY
+        drop_aligned(case, (aligned + 1, aligned + 3), 24)
+        if first_edge(case.trace(), advance_to(phase), after) != edge:
+            raise AssertionError("the gaps behind the advance moved it")
+        after = edge
+
+    # With start_words 0 the first word after a reset makes both advances, and the words in flight
+    # behind it are still blind.
+    program_at(case, 4500, base_registers(start_words=0, **lookbacks))
+    case.hold_reset("dsp", 5000, 6)
+    advances = after
+
+    def requirement(figures):
+        states = case.trace()
+        y_start = first_edge(states, advance_to(model.COMPLEX_Y))
+        free = first_edge(states, advance_to(model.FREE))
+        both = first_edge(states, lambda before, after: before[0] == model.COMPLEX_X and after[0] == model.FREE,
+                          5000)
+        passed = (free == advances and states[y_start - 1][1] == 256 and states[free - 1][1] == 256
+                  and states[both][1] == 0)
+        return (passed, "complex Y from edge %d and free from edge %d, each after 256 counted words with gaps "
+                        "around the advance; after the reset at start_words 0 both advances at edge %d"
+                        % (y_start, free, both))
+
+    case.requirement = requirement
+    return case
+
+
+def case_start_words_change(update_samples):
+    case = Case("start_words_change", 9000, 222, 1313, 118, update_samples)
+    lookbacks = dict(data_lookback=8, tone_lookback=5)
+    case.start(base_registers(start_words=2, **lookbacks))
+    case.set_channel(0, Channel.drawn(random.Random(1118)))
+    case.set_tone(0, Tone(b_fraction=0.6, offset=offset_for(8, 5)))
+
+    # Lower below the count in complex X, which ends the phase at the next ok word
+    edge = first_edge(case.trace(), count_reaches(model.COMPLEX_X, 300))
+    program_at(case, edge, base_registers(start_words=1, **lookbacks))
+
+    # Raise within complex Y, which lengthens it
+    edge = first_edge(case.trace(), count_reaches(model.COMPLEX_Y, 100))
+    program_at(case, edge, base_registers(start_words=3, **lookbacks))
+
+    # MIMO stopped beyond the point where start_words 1 would have ended complex Y: the count holds
+    edge = first_edge(case.trace(), count_reaches(model.COMPLEX_Y, 300))
+    program_at(case, edge, base_registers(start_words=3, adapt_enable=0x2F, **lookbacks))
+    program_at(case, edge + 300, base_registers(start_words=1, adapt_enable=0x2F, **lookbacks))
+
+    # MIMO on again with the count above the limit, so complex Y ends at the next ok word
+    program_at(case, edge + 500, base_registers(start_words=1, **lookbacks))
+    case.requirement = lambda figures: phase_requirement(case)
+    return case
+
+
+def phase_requirement(case):
+    states = case.trace()
+    y_start = first_edge(states, advance_to(model.COMPLEX_Y))
+    free = first_edge(states, advance_to(model.FREE))
+    x_count = states[y_start - 1][1]
+    y_count = states[free - 1][1]
+    held = [state[1] for state in states[y_start:free] if state[0] == model.COMPLEX_Y]
+    passed = 256 < x_count < 512 and 256 < y_count < 768 and max(held) == y_count and free - y_start > y_count + 400
+    return (passed, "complex X ended at count %d (start_words 2 to 1), complex Y at count %d after %d edges "
+                    "(1 to 3, MIMO stopped, then 1)" % (x_count, y_count, free - y_start))
+
+
+def case_collapse_reload(update_samples):
+    case = Case("collapse_reload", 9000, 815, 4433, 119, update_samples)
+    lookbacks = dict(data_lookback=16, tone_lookback=40)
+    case.start(base_registers(**lookbacks))
+    rotated = Channel(rotation=math.pi / 4, phase=math.pi / 2)
+    case.set_channel(0, rotated)
+    case.set_tone(0, Tone(b_fraction=0.0, offset=offset_for(16, 40)))
+
+    # The same payload on both polarizations makes pairs agree. Words behind the first reload are
+    # partly not ok, and those that are ok are in flight across it.
+    case.set_channel(2500, Channel(rotation=math.pi / 4, phase=math.pi / 2, same_symbols=True))
+    edge = first_edge(case.trace(), reload_edge, 2500)
+    aligned = edge - UPDATE_LATENCY
+    drop_aligned(case, (aligned + 2,), 16)
+
+    # Within a later window that ends in a reload, start_words 0 and collapse_window 1 in one update
+    # end complex Y and the window at the same word, about 20 words after the reload before it. The
+    # reload wins and complex Y starts again. The new values reach the update about 12 cycles after
+    # the cycle given to program_at.
+    states = case.trace()
+    reloads = [edge for edge in range(edge + 200, len(states)) if reload_edge(states[edge - 1], states[edge])]
+    agreeing = next(first for first, second in zip(reloads, reloads[1:]) if second - first == 32)
+    target = agreeing + 8
+    program_at(case, target, base_registers(start_words=0, collapse_window=1, **lookbacks))
+    program_at(case, target + 400, base_registers(**lookbacks))
+
+    case.set_channel(5000, rotated)
+    case.requirement = lambda figures: reload_requirement(case, target)
+    return case
+
+
+def reload_requirement(case, target):
+    states = case.trace()
+    coincident = [edge for edge in range(target, target + 300)
+                  if reload_edge(states[edge - 1], states[edge]) and states[edge - 1][0] == model.COMPLEX_Y
+                  and 16 <= states[edge - 1][1] < 31]
+    last = max(edge for edge in range(2, len(states)) if reload_edge(states[edge - 1], states[edge]))
+    errors = case.window_errors(last - UPDATE_LATENCY + LATENCY, 256 + 64)
+    worst = max(errors) if errors else 1.0
+    passed = bool(coincident) and states[-1][2] > 0 and worst < ERROR_LIMIT
+    return (passed, "%d reloads, reload at the end of complex Y in edge(s) %s, worst decision errors "
+                    "%.4f in %d windows from 320 ok words after the last reload (edge %d)"
+                    % (states[-1][2], coincident or "none", worst, len(errors), last))
+
+
+# THE SAME PAYLOAD ON TWO TRIBUTARIES
+def case_same_payload(update_samples):
+    case = Case("same_payload", 10000, 377, 1999, 120, update_samples)
+    case.start(base_registers(data_lookback=32, tone_lookback=6, collapse_window=4))
+    channel = Channel.drawn(random.Random(1120))
+    case.set_channel(0, channel)
+    case.set_tone(0, Tone(b_fraction=0.4, offset=offset_for(32, 6)))
+    same = Channel.drawn(random.Random(1120), same_symbols=True)
+    case.set_channel(2500, same)
+    case.set_channel(6500, channel)
+
+    def requirement(figures):
+        states = case.trace()
+        reload_edges = [edge for edge in range(2, len(states)) if reload_edge(states[edge - 1], states[edge])]
+        before = [edge for edge in reload_edges if edge < 2500 + 32 + LATENCY]
+        during = [edge for edge in reload_edges if 2500 + 32 + LATENCY <= edge < 6500 + 32 + UPDATE_LATENCY]
+        after = [edge for edge in reload_edges if edge >= 6500 + 32 + UPDATE_LATENCY]
+        last = reload_edges[-1] if reload_edges else 0
+        errors = case.window_errors(last - UPDATE_LATENCY + LATENCY, 256 + 64)
+        worst = max(errors) if errors else 1.0
+        return (not before and during and not after and worst < ERROR_LIMIT,
+                "reloads %d before, %d during and %d after 4000 words with the same payload on X and Y "
+                "at collapse_window 4; worst decision errors %.4f in %d windows from 320 ok words after "
+                "the last reload" % (len(before), len(during), len(after), worst, len(errors)))
+
+    case.requirement = requirement
+    return case
+
+
+# A COEFFICIENT AT ITS LIMIT, THEN A RELOAD
+COEFFICIENT_LIMIT = 524287
+
+
+def case_coefficient_limit(update_samples):
+    case = Case("coefficient_limit", 6000, 640, 2468, 121, update_samples)
+    lookbacks = dict(data_lookback=12, tone_lookback=9)
+
+    # One symbol on every part keeps the mixer output small at mix_shift 11, so the free update at
+    # mimo_shift 2 drives the coefficients to their limits, with the guard stopped. The channel phase
+    # of 90 degrees gives the I and Q inputs opposite signs, so each row reaches both limits.
+    driving = dict(slicer_amplitude=31, mix_shift=11, mimo_shift=2, start_words=0, **lookbacks)
+    case.start(base_registers(collapse_window=0, **driving))
+    case.set_channel(0, Channel(one_symbol=True, phase=math.pi / 2))
+    case.set_tone(0, Tone(b_fraction=0.2, offset=offset_for(12, 9)))
+    states = case.trace()
+    limited = first_edge(states, lambda before, after: COEFFICIENT_LIMIT in after[3][0:4]
+                         and -COEFFICIENT_LIMIT in after[3][0:4])
+
+    # Every pair agrees, so the guard reloads at the end of its first window and negates rows at the
+    # limit into the derived rows. Normal settings and traffic follow.
+    program_at(case, limited + 300, base_registers(collapse_window=1, **driving))
+    program_at(case, limited + 900, base_registers(**lookbacks))
+    case.set_channel(limited + 800, Channel.drawn(random.Random(1121)))
+
+    def requirement(figures):
+        states = case.trace()
+        edges = [edge for edge in range(limited, len(states)) if reload_edge(states[edge - 1], states[edge])]
+        negated = []
+        for edge in edges:
+            x_row = states[edge - 1][3][0:4]
+            derived = states[edge][3][4:16]
+            for sign in (1, -1):
+                if sign * COEFFICIENT_LIMIT in x_row and -sign * COEFFICIENT_LIMIT in derived:
+                    negated.append((edge, sign))
+        within = all(abs(value) <= COEFFICIENT_LIMIT for state in states[1:] for value in state[3])
+        signs = {sign for _, sign in negated}
+        return (signs == {1, -1} and within,
+                "both limits first reached at edge %d, %d reloads after it, %d of them negate an X coefficient "
+                "at +%d and %d one at -%d into a derived row, every accumulator within +-%d"
+                % (limited, len(edges), sum(sign > 0 for _, sign in negated), COEFFICIENT_LIMIT,
+                   sum(sign < 0 for _, sign in negated), COEFFICIENT_LIMIT, COEFFICIENT_LIMIT))
+
+    case.requirement = requirement
+    return case
+
+
+# THE LARGEST GAIN TARGET
+def case_agc_target_max(update_samples):
+    case = Case("agc_target_max", 9000, 95, 3861, 122, update_samples)
+    lookbacks = dict(data_lookback=20, tone_lookback=70)
+    case.start(base_registers(**lookbacks))
+    case.frequency = math.radians(0.1)
+    case.set_channel(0, Channel.drawn(random.Random(1122)))
+    case.set_tone(0, Tone(b_fraction=0.0, offset=offset_for(20, 70)))
+
+    # mix_shift 9 keeps the MIMO input near 14 with |LO| near 127
+    program_at(case, 3000, base_registers(agc_target=255, mix_shift=9, **lookbacks))
+
+    def requirement(figures):
+        states = case.trace()
+        settled = [state for state in states[-2000:] if state[5] is not None]
+        gains = [state[4] for state in settled]
+        power = sum(state[5] for state in settled) / float(len(settled)) / (255 * 64)
+        errors = case.window_errors(case.cycles - 2000, 0)
+        worst = max(errors)
+        passed = 0 < min(gains) and max(gains) < 1023 and abs(power - 1.0) < 0.05 and worst < ERROR_LIMIT
+        return (passed, "tone in copy A turning 0.1 deg per sample, last 2000 cycles: G %d to %d, mean P_T "
+                        "%.3f of the target (limit +-0.05), worst decision errors %.4f"
+                % (min(gains), max(gains), power, worst))
+
+    case.requirement = requirement
+    return case
+
+
 CASES = (
     case_workload,
     case_port_down,
@@ -688,6 +1046,14 @@ CASES = (
     case_test_mode,
     case_mimo_wrong_lock_start,
     case_agc_zero_gain,
+    case_level_low,
+    case_level_high,
+    case_phase_boundaries,
+    case_start_words_change,
+    case_collapse_reload,
+    case_same_payload,
+    case_coefficient_limit,
+    case_agc_target_max,
 )
 
 
