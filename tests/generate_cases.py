@@ -16,7 +16,7 @@ import shrx_model as model  # noqa: E402
 CASES_DIR = ROOT / "tests" / "cases"
 TWO_PI = 2.0 * math.pi
 LATENCY = 15                # aligned word to fec_data
-UPDATE_LATENCY = 17         # aligned word to the edge that ends its MIMO update
+UPDATE_LATENCY = 18         # aligned word to the edge that ends its MIMO update (end of cycle a + 17)
 ACQUISITION_WINDOW = 250    # words in each window that the acquisition time is judged on
 ERROR_LIMIT = 0.01
 
@@ -899,12 +899,12 @@ def case_collapse_reload(update_samples):
 
     # Within a later window that ends in a reload, start_words 0 and collapse_window 1 in one update
     # end complex Y and the window at the same word, about 20 words after the reload before it. The
-    # reload wins and complex Y starts again. The new values reach the update about 12 cycles after
-    # the cycle given to program_at.
+    # reload wins and complex Y starts again. The new values reach the update 6 to 12 cycles after
+    # the cycle given to program_at, as the cfg edges fall.
     states = case.trace()
     reloads = [edge for edge in range(edge + 200, len(states)) if reload_edge(states[edge - 1], states[edge])]
     agreeing = next(first for first, second in zip(reloads, reloads[1:]) if second - first == 32)
-    target = agreeing + 8
+    target = agreeing + 14
     program_at(case, target, base_registers(start_words=0, collapse_window=1, **lookbacks))
     program_at(case, target + 400, base_registers(**lookbacks))
 
