@@ -17,6 +17,7 @@ from generate_cases import (Channel, Link, Tone, b_fraction_for_ratio, base_regi
 
 LATENCY = 15
 LO_LATENCY = 8
+RELOAD_LATENCY = 18         # aligned word to the edge that ends its MIMO update (end of cycle a + 17)
 REFERENCE_CHANNEL = 1100    # the channel of the reset case
 NULL_WORDS = 2
 # The null guard swaps after 16 * null_words words, and the LO loop at lo_shift 7 then needs
@@ -41,6 +42,23 @@ T2_BLIND_EDGE = {1: 3, 2: 4, 3: 4, 4: 5}
 T2_DECISION_EDGE = {1: 1, 2: 2, 3: 2, 4: 3}
 T2_SEEDS = 10
 T2_LENGTH_SEEDS = 20
+
+# T4: the ends of the MIMO input level window at A = 16, per part. The link noise is scaled with the
+# level, so that only the level moves against the stated conditions. At each end one channel
+# strains the level most: an identity channel at the low end, where one coefficient must reach 2.0,
+# and at the high end a channel that puts every tributary at half weight on each part.
+T4_LEVELS = (8.0, 15.5)
+T4_NOMINAL = 14.0
+
+# T8: same payload on X and Y at collapse_window 4
+T8_WORDS = 4000
+T8_INDEPENDENT_WORDS = 20000
+T8_WINDOW = 4
+
+# T11: the largest target, tone in copy A, turning rates in degrees per sample
+T11_TARGET = 255
+T11_TURNS = (0.1, 1.0)
+T11_POWER_LIMIT = 0.05
 
 # T5 T6: tone amplitudes per sample, full scale and nominal, and the bound on the rms deviation of
 # |T| from its mean after settling; the tone noise alone gives about 2.5%.
@@ -74,8 +92,9 @@ S5_CHANNELS = (("no mixing", {}),
 
 # DATAPATH RUNS
 class Run:
-    def __init__(self, channel, tone, registers, words, seed, update_samples=1, update=None):
+    def __init__(self, channel, tone, registers, words, seed, update_samples=1, update=None, second=None):
         self.link = Link(seed, -10, words + 10)
+        self.reload_words = []
         self.datapath = model.Datapath(update_samples)
         if update is not None:
             self.datapath.mimo_update = update
@@ -86,14 +105,20 @@ class Run:
         settings = model.decode(registers)
         datapath = self.datapath
         datapath.edge(True, False, model.MARKER, model.MARKER, settings)
+        update = datapath.mimo_update
         for edge in range(1, words + LATENCY + 2):
             aligned = edge - 1
+            reloads = update.reloads
             if 1 <= aligned <= words:
-                data = self.link.data_word(aligned, channel)
+                sent = channel if second is None or aligned < second[0] else second[1]
+                data = self.link.data_word(aligned, sent)
                 tone_word = self.link.tone_word(aligned, tone)
                 datapath.edge(False, True, data, tone_word, settings)
             else:
                 datapath.edge(False, False, model.MARKER, model.MARKER, settings)
+            if update.reloads != reloads:
+                self.reload_words.append((edge - RELOAD_LATENCY, update.phase, update.phase_count,
+                                          tuple(update.accumulators)))
             lo = datapath.lo_loop.lo
             if lo is not None:
                 self.lo[edge - LO_LATENCY] = lo
@@ -779,6 +804,168 @@ def check_gain_loop(report):
                                                 beyond_high, 100 * beyond_deviation))
 
 
+# T4 ACQUISITION AT THE ENDS OF THE LEVEL WINDOW
+def lo_magnitude():
+    """Mean |LO| at the default target on the reference random channel, MIMO update off."""
+    channel = Channel.drawn(random.Random(5000))
+    link = Link(7000, -10, 1610)
+    datapath = model.Datapath(1)
+    settings = model.decode(base_registers(adapt_enable=0x2F, null_words=NULL_WORDS))
+    datapath.edge(True, False, model.MARKER, model.MARKER, settings)
+    magnitudes = []
+    for edge in range(1, 1600):
+        datapath.edge(False, True, link.data_word(edge, channel), link.tone_word(edge, Tone(b_fraction=0.3)),
+                      settings)
+        lo = datapath.lo_loop.lo
+        if lo is not None and edge > 400:
+            magnitudes.append(math.hypot(lo[0], lo[1]))
+    return sum(magnitudes) / len(magnitudes)
+
+
+def check_level_window(report, disabled, seeds):
+    amplitude_per_level = 256.0 / lo_magnitude()
+    acquired = acquisition_words(1)
+    regs = registers(disabled)
+    for level in T4_LEVELS:
+        amplitude = level * amplitude_per_level
+        if level < T4_NOMINAL:
+            strained = ("identity", dict())
+        else:
+            strained = ("all at half weight", dict(rotation=math.pi / 4, alpha=math.pi / 4, beta=math.pi / 4))
+        cases = [("45 deg, 0 deg", dict(rotation=math.pi / 4), T1_NOISES),
+                 ("45 deg, 90 deg", dict(rotation=math.pi / 4, phase=math.pi / 2), T1_NOISES),
+                 ("random", None, T1_NOISES[1:]),
+                 (strained[0], strained[1], T1_NOISES)]
+        for label, fields, noises in cases:
+            for noise in noises:
+                scaled = noise * level / T4_NOMINAL
+                stuck = []
+                late = []
+                worst = 0.0
+                squares = 0.0
+                count = 0
+                for seed in range(seeds):
+                    if fields is None:
+                        channel = Channel.drawn(random.Random(5000 + seed), noise=scaled, amplitude=amplitude)
+                        tone = Tone(b_fraction=random.Random(6000 + seed).random())
+                        link_seed = 7000 + seed
+                    else:
+                        channel = Channel(noise=scaled, amplitude=amplitude, **fields)
+                        tone = Tone(b_fraction=0.0)
+                        link_seed = 8000 + seed
+                    run = Run(channel, tone, regs, T1_WORDS, link_seed, update=start_update(disabled))
+                    errors = run.worst_errors(acquired)
+                    worst = max(worst, errors)
+                    if errors >= ERROR_LIMIT:
+                        late.append(seed)
+                    if run.errors(T1_WORDS - 999) >= ERROR_LIMIT:
+                        stuck.append(seed)
+                    mixed = run.datapath.mixer.mixed
+                    if seed < 4 and mixed is not None:
+                        squares += sum(value * value for value in mixed)
+                        count += len(mixed)
+                name = "T4 level %g (%s, %g)" % (level, label, noise)
+                report.line(name + " lasting", not stuck,
+                            "input amplitude %.1f per part (%.2f per unit of level), link noise %.2f: %d of %d "
+                            "startups with decision errors of 1%% or more over the last 1000 of %d words, "
+                            "seeds %s" % (amplitude, amplitude_per_level, scaled, len(stuck), seeds, T1_WORDS,
+                                          stuck[:8] or "none"))
+                report.line(name + " acquisition", not late,
+                            "%d of %d startups with decision errors of 1%% or more in a %d-word window from "
+                            "word %d, worst %.4f, seeds %s"
+                            % (len(late), seeds, ACQUISITION_WINDOW, acquired, worst, late[:8] or "none"))
+
+
+# T8 THE SAME PAYLOAD ON TWO TRIBUTARIES
+def agreeing_before(run, word, length):
+    """Output pairs whose sample 0 decisions agree, or disagree, in every one of the length words that
+    end with word."""
+    equal = [True] * 6
+    opposite = [True] * 6
+    for index in range(word - length + 1, word + 1):
+        fec = run.outputs.get(index)
+        if fec is None:
+            return []
+        signs = [fec[4 * t] >= 0 for t in range(4)]
+        for pair, (i, j) in enumerate(model.PAIRS):
+            if signs[i] == signs[j]:
+                opposite[pair] = False
+            else:
+                equal[pair] = False
+    return [model.PAIRS[pair] for pair in range(6) if equal[pair] or opposite[pair]]
+
+
+def check_same_payload(report, disabled):
+    regs = registers(disabled, collapse_window=T8_WINDOW)
+    window = 16 * T8_WINDOW
+    cases = [("45 deg, 90 deg", Channel(rotation=math.pi / 4, phase=math.pi / 2), Tone(b_fraction=0.0), 8000),
+             ("channel 1100", Channel.drawn(random.Random(1100)), Tone(b_fraction=0.3), 41)]
+    for label, channel, tone, seed in cases:
+        # The same payload from reset, then independent again
+        same = Channel(rotation=0.0, same_symbols=True)
+        same.jones = channel.jones
+        same.phase = channel.phase
+        words = T8_WORDS + 2000
+        run = Run(same, tone, regs, words, seed, second=(T8_WORDS + 1, channel))
+        during = [entry for entry in run.reload_words if entry[0] <= T8_WORDS]
+        after = [entry for entry in run.reload_words if entry[0] > T8_WORDS + window]
+        unmatched = []
+        for word, phase, count, accumulators in run.reload_words:
+            x_row = accumulators[0:4]
+            y_row, yq_row = model.complement(x_row)
+            derived = tuple(accumulators[8:12]) == y_row and tuple(accumulators[12:16]) == yq_row
+            if not (agreeing_before(run, word, window) and phase == model.COMPLEX_Y and count == 0 and derived):
+                unmatched.append(word)
+        last = max([entry[0] for entry in run.reload_words] or [0])
+        recovered = run.worst_errors(max(last, T8_WORDS) + 256 + 64)
+        report.line("T8 same payload (%s)" % label, bool(during) and not unmatched and recovered < ERROR_LIMIT,
+                    "collapse_window %d: %d reloads in %d words with the same payload on X and Y (the "
+                    "specification gives 19), %d without a pair agreeing at fec_data over the %d words "
+                    "before it or without complex Y, count 0 and the complement rows after it; %d reloads "
+                    "once a window holds only independent data; worst decision errors %.4f from 320 words "
+                    "after the last reload" % (T8_WINDOW, len(during), T8_WORDS, len(unmatched), window, len(after),
+                                     recovered))
+
+        # Independent payload, converged, no spurious reload
+        run = Run(channel, tone, regs, T8_INDEPENDENT_WORDS, seed + 1)
+        report.line("T8 independent (%s)" % label, not run.reload_words,
+                    "collapse_window %d: %d reloads in %d words of independent tributaries"
+                    % (T8_WINDOW, len(run.reload_words), T8_INDEPENDENT_WORDS))
+
+
+# T11 THE LARGEST GAIN TARGET
+def tone_settling(target, degrees, amplitude, words=12000, settled=6000):
+    settings = model.decode(base_registers(agc_target=target))
+    condition = model.ToneCondition()
+    condition.edge(True, False, None, settings)
+    link = Link(5, -10, words + 20, frequency=math.radians(degrees))
+    tone = Tone(amplitude=amplitude)
+    gains = []
+    powers = []
+    for edge in range(1, words + 1):
+        condition.edge(False, True, model.clamp_word(link.tone_word(edge, tone)), settings)
+        if edge > settled and condition.power[1] is not None:
+            gains.append(condition.gain)
+            powers.append(condition.power[1])
+    return min(gains), max(gains), sum(powers) / float(len(powers)) / (64.0 * target)
+
+
+def check_largest_target(report):
+    for amplitude in T5_TONES:
+        for degrees in T11_TURNS:
+            low, high, power = tone_settling(T11_TARGET, degrees, amplitude)
+            report.line("T11 target 255 (%g, %g deg)" % (amplitude, degrees),
+                        0 < low and high < model.GAIN_LIMIT and abs(power - 1.0) < T11_POWER_LIMIT,
+                        "tone %g per sample in copy A turning %g deg per sample: G %d to %d, mean P_T %.3f "
+                        "of the target (limit +-%.2f)" % (amplitude, degrees, low, high, power,
+                                                         T11_POWER_LIMIT))
+    low, high, power = tone_settling(T11_TARGET, 0.0, T5_TONES[1])
+    report.line("T11 target 255 (still tone)", low == model.GAIN_LIMIT,
+                "tone %g per sample that does not turn: G %d to %d, mean P_T %.3f of the target, so the DC "
+                "removal takes the tone and the gain stays at its limit, as it must" % (T5_TONES[1], low, high,
+                                                                                        power))
+
+
 # T9 UPDATE BIAS
 def check_update_bias(report):
     words = 40000
@@ -917,11 +1104,11 @@ def main():
                              "complex_y (a bad input)")
     parser.add_argument("--only", default="",
                         help="comma list of check groups to run (tone, random, saturation, decisions, "
-                             "s3, s5, t1, t2, t3, gain, bias, alignment, parity)")
+                             "s3, s5, t1, t2, t3, t4, t8, t11, gain, bias, alignment, parity)")
     arguments = parser.parse_args()
     only = set(filter(None, arguments.only.split(",")))
-    groups = {"tone", "random", "saturation", "decisions", "s3", "s5", "t1", "t2", "t3", "gain", "bias",
-              "alignment", "parity"}
+    groups = {"tone", "random", "saturation", "decisions", "s3", "s5", "t1", "t2", "t3", "t4", "t8", "t11",
+              "gain", "bias", "alignment", "parity"}
     if only - groups:
         parser.error("unknown group: %s" % ", ".join(sorted(only - groups)))
     chosen = only or groups
@@ -951,6 +1138,12 @@ def main():
         check_step_limits(report, disabled)
     if "t3" in chosen:
         check_noiseless_start(report, disabled, ROTATED_RUNS)
+    if "t4" in chosen:
+        check_level_window(report, disabled, arguments.seeds)
+    if "t8" in chosen:
+        check_same_payload(report, disabled)
+    if "t11" in chosen:
+        check_largest_target(report)
     if "gain" in chosen:
         check_gain_loop(report)
     if "bias" in chosen:
