@@ -225,8 +225,14 @@ do not exist yet are marked planned.
      - medium
      - The specification states the conditions, the level window of 8 to 15.5 per
        part at ``A`` = 16 and how ``mix_shift`` and ``agc_target`` set the level.
-     - model checks T1 and R9 at a level of 14. The two ends of the level window
-       are not run (open).
+     - model checks T1 and R9 at a level of 14, model check T4 at both ends of the
+       level window with the link noise scaled to the level, and bench
+       ``level_low`` (level 8 on an identity channel, one coefficient near 2.0) and
+       ``level_high`` (level 15.5 with every tributary at half weight on each part),
+       which pass. Model check T4 fails at both ends (open). Over 700 startups at
+       each end (100 per channel and noise level) the errors stay at 1% or more over
+       the last 1,000 of 2,500 words in 2 at level 8 and 3 at 15.5, and reach 1% in
+       some window from word 576 in 8 and 31. Level 14 gives none and 3 of 500
    * - T5
      - The least step of +-1 with the five-word delay makes the gain cycle. In the
        reference model a full-scale tone at ``agc_shift`` 12 gives ``G`` 25 to 40
@@ -251,8 +257,17 @@ do not exist yet are marked planned.
      - medium
      - A table of the cycle of each event in the specification, as the model does
        it. Words in flight are applied, and limits compare with "at least".
-     - planned: directed bench cases at each phase boundary, at a reload and at a
-       change of ``start_words`` within a phase (open)
+     - bench ``phase_boundaries`` (both advances after 256 counted words with a gap
+       just ahead and words that are not ok among the three behind, then both
+       advances in the first word after a reset at ``start_words`` 0),
+       ``start_words_change`` (lowered below the count in complex X, raised within
+       complex Y, MIMO stopped beyond the old limit, then lowered) and
+       ``collapse_reload`` (ok and not-ok words in flight across a reload, and a
+       reload in the word that ends complex Y, which wins). All pass, and the
+       generator confirms each event in the model. In a copy of the model an
+       advance one word late changed 4,628 of the 8,000 expected cycles of
+       ``phase_boundaries``, and a shift chosen at the update instead of carried
+       with the word changed 2,937 of ``start_words_change``
    * - T8
      - Independent tributaries agree over a window by chance. The reference model
        reloaded 4 times in 400,000 converged words at ``collapse_window`` 1, and
@@ -260,8 +275,12 @@ do not exist yet are marked planned.
      - medium
      - ``collapse_window`` of at least 4 in operation, and the payload assumption,
        in the specification. The interface notes do not carry it yet (open).
-     - measured in the reference model outside the checks. No model check or bench
-       case (open)
+     - model check T8 on two channels: 20 and 18 reloads in 4,000 words with the
+       same payload at ``collapse_window`` 4, each after a window in which a pair
+       agrees at ``fec_data``, with complex Y, count 0 and the complement rows after
+       it, decision errors below 1% from 320 words after the last reload, and no
+       reload in 20,000 words of independent data. It fails with the guard stopped.
+       Bench ``same_payload`` (22 reloads, none before or after, errors 0) passes
    * - T9
      - ``D`` rounds toward minus infinity, which biases the coefficients above a
        shift of 8. On an identity channel the reference model settles the
@@ -277,8 +296,10 @@ do not exist yet are marked planned.
      - low
      - A table of ranges and widths in the specification. ``sat20`` is symmetric,
        so the negations in the derived rows cannot overflow.
-     - planned: a bench case that drives a coefficient to saturation and then
-       reloads (open)
+     - bench ``coefficient_limit``: every X row reaches +-524,287, and 26 reloads
+       negate coefficients at both limits into the derived rows. It passes. In a
+       copy of the model with ``sat20`` down to -2^19 and a wrapping negation, 4,898
+       of its 6,000 expected cycles change
    * - T11
      - A target above 252 cannot be reached by a tone that stays in one copy near 0
        degrees. In the reference model a tone turning by 0.1 degree per sample or
@@ -287,5 +308,9 @@ do not exist yet are marked planned.
      - low
      - The headroom statement is corrected and the limit explained. No cap, because
        none was needed in the model.
-     - measured in the reference model outside the checks. The register case at
-       255 is planned (open)
+     - model check T11 at a target of 255 with tones of 48 and 127 per sample in copy
+       A, turning by 0.1 and 1 degree per sample: the gain settles inside its range
+       and ``P_T`` within 0.4% of the target, and a tone that does not turn pins the
+       gain at 1023. Bench ``agc_target_max`` (target 255 by the ring, ``mix_shift``
+       9, tone turning 0.1 degree per sample) passes, with ``G`` 180 to 233 and
+       ``P_T`` within 0.1% of the target over its last 2,000 cycles
