@@ -55,7 +55,8 @@ Closed:
   the blind acquisition and the AGC step (T1 to T11) is entered with what the
   reference model showed.
 - Reference model with property checks, generated cases, full RTL at
-  `UPDATE_SAMPLES` = 1, self-checking testbench (18 of 18 items, 12 runs).
+  `UPDATE_SAMPLES` = 1, self-checking testbench (12 runs of 24 cases), with the review cases of T4, T7, T8,
+  T10 and T11 compared against the reference model.
 - MIMO acquisition: the blind start locks all 100 random channels, every run of the
   45 and 90 degree channels and every S5 seed below 1% decision errors after the
   stated 576 words (reference model check); the bench runs a channel that the old
@@ -81,8 +82,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   `doc/integration.rst`.
 - Reference-model misses of the third review: acquisition after exactly 576 words in
   3 of 500 startups (`acquisition_time`), gain swing with the least AGC step
-  (`agc_gain_swing`), update rounding bias (`mimo_update_bias`), and the review
-  cases not yet written (`review_cases`).
+  (`agc_gain_swing`), update rounding bias (`mimo_update_bias`), and acquisition at
+  the two ends of the stated level window (`level_window`, model check T4).
 - Five mutants survive the mutants check (`mutant_survivors`); RTL assertions catch
   each in the bench's own RTL simulation.
 
@@ -109,7 +110,7 @@ and Python 3.
 |---|---|
 | `make ci` | the checks of every landing (this is the test command) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
-| `make model-check` | property checks of the reference model (T1, T5 and T9 fail, as listed) |
+| `make model-check` | property checks of the reference model (T1, T4, T5 and T9 fail, as listed) |
 | `make bench` | lock, design and bench through `signoff` |
 | `make place`, `make gds` | the flow into `build/flow/`, to placement or to GDS |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the mode SDCs in `build/views/` |
