@@ -29,7 +29,8 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha flow/floorplan.mk flow/floorplan.py 
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/place.mk flow/scan.tcl flow/checks.tcl \
 	flow/hooks/post_global_place.tcl flow/hooks/post_detail_place.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk $(wildcard flow/hooks/*cts*.tcl flow/hooks/clock_*.tcl) \
-	flow/hooks/port_buffers.tcl flow/shift_hold.tcl flow/port_hold.tcl $(sort $(wildcard flow/constraints/*.sdc))
+	flow/hooks/port_buffers.tcl flow/hooks/late_leaves.tcl flow/shift_hold.tcl flow/port_hold.tcl \
+	$(sort $(wildcard flow/constraints/*.sdc))
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route.mk $(wildcard flow/hooks/*route*.tcl)
 ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/port_hold.tcl flow/port_nets.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha

@@ -93,6 +93,9 @@ proc clock_root_trunk {source_net name from_x from_y to_x to_y loads} {
 
 set core [$block getCoreArea]
 set trunk_nets {}
+set ::clock_select_buffers {}
+set ::clock_select_buffer BUFx16f_ASAP7_75t_SL
+set ::clock_gate_master ICGx4_ASAP7_75t_SL
 set ::clock_root_gates {}
 foreach {domain pin} {dsp dsp_clk tone tone_clk} {
   set select [$block findInst "u_${domain}_clock_control.u_clock_mux.u_ao22"]
@@ -114,6 +117,29 @@ foreach {domain pin} {dsp dsp_clk tone tone_clk} {
   foreach inst [concat [list $select] $gates [lmap iterm $loads {$iterm getInst}]] {
     $inst setLocation $root_x $root_y
     $inst setPlacementStatus PLACED
+  }
+
+  # SELECT OUTPUT
+  # The AO22x2 select is the weakest cell on the path. Driving six gates it took 57 ps with 85 ps of output
+  # slew in run r08, so a select with more than one gate drives them through a buffer of its own, and the
+  # gates are taken from ICGx2 to ICGx4 for the sharper edge into the trees.
+  if {[llength $gates] > 1} {
+    set select_net [[$select findITerm Y] getNet]
+    set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_select_buffer] "${pin}_select_buffer"]
+    set buffered_net [odb::dbNet_create $block "${pin}_selected"]
+    $buffered_net setSigType CLOCK
+    foreach iterm [clock_root_loads $select_net] {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$select_buffer findITerm A] connect $select_net
+    [$select_buffer findITerm Y] connect $buffered_net
+    $select_buffer setLocation $root_x $root_y
+    $select_buffer setPlacementStatus PLACED
+    lappend ::clock_select_buffers $select_buffer
+  }
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $::clock_gate_master]
   }
 
   # TRUNK
@@ -186,8 +212,8 @@ foreach domain {dsp tone} {
   lassign $roots($domain) root_x root_y select
   $select setPlacementStatus FIRM
 }
-foreach gate $::clock_root_gates {
-  $gate setPlacementStatus FIRM
+foreach inst [concat $::clock_root_gates $::clock_select_buffers] {
+  $inst setPlacementStatus FIRM
 }
 puts "Built [llength $trunk_nets] clock trunk nets"
 

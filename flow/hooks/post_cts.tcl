@@ -158,6 +158,7 @@ set ::clock_tree_built 1
 source $::env(SHRX_FLOW_SDC)
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/hooks/late_leaves.tcl
 source $::env(FLOW_DIR)/hooks/clock_balance.tcl
 
 # The port budgets follow the balanced arrivals.
