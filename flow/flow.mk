@@ -12,7 +12,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* HB*
 FLOW_WORK = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/shrx/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/shrx/base
-FLOW_STAMPS = $(FLOW_WORK)/stamps
+# Relative, so that a stamp, which hashes the path of the stamp before it, is the same in every checkout.
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) VERILOG_FILES="$(abspath $(FLOW_RTL))" \
