@@ -21,12 +21,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# TIMING REPAIR
-# The ECO mends misses alone, with no margin, so that a clean database is written back unchanged: every
-# rerouted net is a risk for the router (DRT-1231 on an untouched pin in this run's first try).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
+
+# SLEW
+# Sign-off judges the slew of every net on the routed extraction, also on the nets behind test_mode, which the
+# flow's constraints hold at 0 so that the timer computes no slew there. In run r08, 44 pins missed the
+# Liberty limit of 320 ps, up to 352 ps: a Booth row select of 79 loads, whose slew the placement estimate
+# put under the limit, and the buffered test_mode net. The repair reads the extraction with test_mode free.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
+
+# TIMING REPAIR
+# The ECO mends misses alone, with a setup margin of 5 ps, so that a clean database is written back nearly
+# unchanged: every rerouted net is a risk for the router (DRT-1231 on an untouched pin in this run's first
+# try). The flow read +1.3 ps at SS on run r08's routed database where sign-off read -2.7 ps, on a path from
+# data_in[27], whose budget counts from the registers' mean clock arrival.
+repair_timing -setup -setup_margin 5 -verbose
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
 
