@@ -1,8 +1,8 @@
 # CLOCK ROOTS
 # Each fast controller (select, branch gates and its own flops) is placed at the middle of its domain's
 # registers, and its clock comes from the pin through one SLVT driver beside the pin. The trunk nets carry a
-# rule of double width and spacing, and the router keeps every clock net above the leaves on M6 and M7
-# (flow/hooks/pre_global_route.tcl). At about 6 ohm/um for a double-width M6 or M7 wire, the 200 um from a
+# rule of triple width and double spacing, and the router keeps every clock net above the leaves on M6 and M7
+# (flow/hooks/pre_global_route.tcl). At about 4 ohm/um for a triple-width M6 or M7 wire, the 200 um from a
 # pin to the middle of the core add some 20 ps, less than a repeater would, so a repeater is only placed
 # every 300 um and none of the trunks here gets one. Left to the placer, the selects sat between the
 # west clock pins and the north scan_clk pin, and in run r04 about 135 ps passed before the dsp select.
@@ -13,8 +13,10 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_spacing [expr {300 * $dbu}]
 # The rule covers M6 and M7 alone. Taken on every layer, it widened the M5 landings of the trunks' via stacks,
-# and detailed routing of run r06 stalled on 30 Rect Only violations on M5.
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# and detailed routing of run r06 stalled on 30 Rect Only violations on M5. The width is three times the
+# least, since the kit forbids an even multiple on M6 and M7 (rules M6.W.3 and M7.W.3 at the scan_clk
+# trunk of run r08).
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 
 proc clock_root_registers {net} {
   set registers {}
