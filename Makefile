@@ -147,7 +147,8 @@ views-check:
 		--tech-lef $(call flow_setting,TECH_LEF) \
 		--slow-liberty "$(call flow_setting,SLOW_LIB_FILES)" --fast-liberty "$(call flow_setting,FAST_LIB_FILES)"
 
-# The check must fail on a truncated abstract and on a missing parasitics file, each beside good views.
+# The check must fail on a truncated abstract, a missing parasitics file and one that lacks a net, each beside
+# good views.
 VIEWS_BAD = $(VIEWS)_bad
 views-check-fails:
 	for file in $(VIEW_FILES); do \
@@ -169,7 +170,17 @@ views-check-fails:
 		--slow-liberty "$(call flow_setting,SLOW_LIB_FILES)" --fast-liberty "$(call flow_setting,FAST_LIB_FILES)" \
 		> $(VIEWS_BAD)/missing.log 2>&1
 	grep -q "^shrx_fast.spef .*missing" $(VIEWS_BAD)/missing/check/summary.txt
-	@echo "views-check-fails: the check failed on a truncated LEF and on a missing SPEF, as it must"
+	mkdir -p $(VIEWS_BAD)/net
+	for file in $(notdir $(VIEW_FILES)); do ln -sf $(abspath $(VIEWS))/$$file $(VIEWS_BAD)/net/$$file; done
+	rm $(VIEWS_BAD)/net/shrx_slow.spef
+	awk '/^\*D_NET/ && !done { skip = 1; done = 1 } skip && /^\*END/ { skip = 0; next } !skip' $(VIEWS)/shrx_slow.spef \
+		> $(VIEWS_BAD)/net/shrx_slow.spef
+	! python3 scripts/check_views.py --views $(VIEWS_BAD)/net --out $(VIEWS_BAD)/net/check --only sdc \
+		--tech-lef $(call flow_setting,TECH_LEF) \
+		--slow-liberty "$(call flow_setting,SLOW_LIB_FILES)" --fast-liberty "$(call flow_setting,FAST_LIB_FILES)" \
+		> $(VIEWS_BAD)/net.log 2>&1
+	grep -q "^shrx_slow.spef .*NOT LOADED: 1 drivers without parasitics" $(VIEWS_BAD)/net/check/summary.txt
+	@echo "views-check-fails: the check failed on a truncated LEF, a missing SPEF and a SPEF without one net, as it must"
 
 # SIZE BY UNIT
 # The flow's synthesis with each direct child of shrx kept as a module, for the unit table of the plan.

@@ -68,6 +68,20 @@ if {$step eq "corner"} {
   if {![regsub {comment\s*:\s*"";} $text "comment : \"$estimate\";" text]} {
     error "no comment attribute in the header of shrx_$corner.lib"
   }
+
+  # The model gives the supply pins as inputs of no load. They become supply pins of the corner's voltage.
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text match voltage]} {
+    error "no nom_voltage in the header of shrx_$corner.lib"
+  }
+  foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0.0] {
+    set pin_pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : 0.0000;\\s*\\}"
+    if {![regsub $pin_pattern $text "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }" text]} {
+      error "no supply pin $supply in shrx_$corner.lib"
+    }
+    if {![regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map ($supply, $level);" text]} {
+      error "no nom_voltage in shrx_$corner.lib"
+    }
+  }
   set handle [open $views/shrx_$corner.lib w]
   puts -nonewline $handle $text
   close $handle

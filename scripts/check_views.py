@@ -123,7 +123,8 @@ read_verilog {netlist}
 link_design shrx
 read_spef -corner slow {slow_spef}
 read_spef -corner fast {fast_spef}
-report_parasitic_annotation
+source {annotation_script}
+report_annotation_gaps
 puts "CHECK sdc start"
 read_sdc {sdc}
 puts "CHECK sdc read"
@@ -396,7 +397,8 @@ def check_sdc(options, mode, kit_libs, results):
                                            netlist=options.views / "shrx.v",
                                            slow_spef=options.views / "shrx_slow.spef",
                                            fast_spef=options.views / "shrx_fast.spef",
-                                           sdc=options.views / f"shrx_{mode}.sdc"), script)
+                                           sdc=options.views / f"shrx_{mode}.sdc",
+                                           annotation_script=ROOT / "scripts" / "parasitic_annotation.tcl"), script)
     text = text or ""
     kit_paths = [Path(path) for corner in CORNERS for path in kit_libs[corner].split()]
     kit_marks = {str(path.parent) for path in kit_paths} | {"cell " + path.name.split("_")[0] + "_" for path in kit_paths}
@@ -427,8 +429,8 @@ def check_sdc(options, mode, kit_libs, results):
     # The parasitics are judged from the same session.
     for corner in CORNERS:
         spef = results[f"shrx_{corner}.spef"]
-        annotation = re.search(r"Found (\d+) unannotated drivers", before_sdc)
-        partial = re.search(r"Found (\d+) partially unannotated drivers", before_sdc)
+        annotation = re.search(r"^ANNOTATION unannotated (\d+) floating (\d+) partial (\d+)", before_sdc, re.MULTILINE)
+        partial = re.search(r"partial (\d+)", annotation.group(0)) if annotation else None
         if "CHECK sdc start" not in text:
             spef.problems.append(f"the netlist or the SPEF did not load in the {mode} session")
         elif link_warnings:
@@ -439,7 +441,8 @@ def check_sdc(options, mode, kit_libs, results):
             spef.problems.append(f"{annotation.group(1)} drivers without parasitics"
                                  + (f", {partial.group(1)} partly without" if partial else ""))
         elif not spef.loaded:
-            spef.loaded.append(f"read with shrx.v in sta, every driver annotated ({mode} session)")
+            spef.loaded.append(f"read with shrx.v in sta, every driver with loads annotated, {annotation.group(2)} open "
+                               f"outputs without parasitics ({mode} session)")
         if not spef.problems:
             netlist = results["shrx.v"]
             if not netlist.loaded:

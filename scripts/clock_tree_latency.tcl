@@ -14,7 +14,8 @@ source flow/constraints/$::env(CLOCK_TREE_MODE).sdc
 # built for.
 if {$::env(CLOCK_TREE_SPEF) ne ""} {
   read_spef $::env(CLOCK_TREE_SPEF)
-  report_parasitic_annotation
+  source scripts/parasitic_annotation.tcl
+  report_annotation_gaps
   set parasitics "spef"
 } else {
   source flow/parasitics.tcl

@@ -61,8 +61,8 @@ def run_session(options, mode, corner, liberty):
     if result.returncode != 0 or errors or not table.exists():
         detail = errors[0] if errors else f"openroad exited with {result.returncode}"
         raise Unmeasured(f"{name}: {detail}, see {log}")
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-    return mode, corner, table, unannotated.group(1) if unannotated else None
+    unannotated = re.search(r"^ANNOTATION unannotated (\d+) floating (\d+)", text, re.MULTILINE)
+    return mode, corner, table, unannotated.groups() if unannotated else None
 
 
 def read_table(path):
@@ -163,7 +163,8 @@ def main():
             table, unannotated = results[(mode, corner)]
             parasitics, stages, sinks = read_table(table)
             if unannotated is not None:
-                parasitics += f", {unannotated} drivers without parasitics"
+                parasitics += (f", {unannotated[0]} drivers with loads and no parasitics, {unannotated[1]} without"
+                               " loads")
         except Unmeasured as problem:
             problems.append(str(problem))
             continue

@@ -262,7 +262,7 @@ def power_session(options, dump, name):
     if "POWER done" not in text:
         raise Unmeasured(f"the {name} power session did not finish")
     parasitics = re.search(r"^POWER parasitics (.+)$", text, re.MULTILINE)
-    unannotated = re.search(r"Found (\d+) unannotated drivers", text)
+    unannotated = re.search(r"^ANNOTATION unannotated (\d+) floating (\d+)", text, re.MULTILINE)
     annotation = dict((kind, int(count)) for kind, count in
                       re.findall(r"^(vcd|saif|unannotated|user|constant|clock|input|propagated)\s+(\d+)\s*$", text, re.MULTILINE))
     groups = {}
@@ -280,7 +280,8 @@ def power_session(options, dump, name):
              zip(groups["Total"], groups["Macro"], groups.get("Pad", [0.0] * 4))]
     source = parasitics.group(1)
     if unannotated:
-        source += f", {unannotated.group(1)} drivers without parasitics"
+        source += (f", {unannotated.group(1)} drivers with loads and no parasitics, {unannotated.group(2)} without"
+                   " loads")
     return {"parasitics": source, "unannotated": int(unannotated.group(1)) if unannotated else None,
             "annotated": annotated, "pins": pins,
             "cells": cells, "macro": groups["Macro"][3], "gates": gates,

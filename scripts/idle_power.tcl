@@ -16,7 +16,8 @@ source flow/constraints/func.sdc
 # PARASITICS
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
-  report_parasitic_annotation
+  source scripts/parasitic_annotation.tcl
+  report_annotation_gaps
   puts "POWER parasitics spef"
 } elseif {$::env(POWER_ODB) ne ""} {
   source flow/parasitics.tcl
