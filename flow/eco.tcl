@@ -3,6 +3,7 @@ set_thread_count $::env(NUM_CORES)
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # One set of extraction rules serves the slow and the fast corner.
@@ -23,6 +24,66 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BUFFERS IN MACRO CHANNELS
+# The rails in the narrow channels between macros of a row reach few M5 straps, and a large clock buffer there,
+# which switches every cycle, was the worst spot of static drop in run r08 (VSS 16.6 mV at a BUFx24 of the
+# tone tree, 15.0 mV at one of the condition tree, against 14 mV). Such buffers above the leaves are moved
+# out of the channel to its mouth, clear of the macros' halo, and are legalized and rerouted with the other
+# changes. The leaves stay beside their registers.
+set channel_width [expr {15 * $dbu}]
+set channel_clearance [expr {3 * $dbu}]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set channels {}
+foreach left $macros {
+  set left_box [$left getBBox]
+  foreach right $macros {
+    set right_box [$right getBBox]
+    set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+    set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
+    set top [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {$gap > 0 && $gap < $channel_width && $top > $bottom} {
+      lappend channels [list [$left_box xMax] $bottom [$right_box xMin] $top]
+    }
+  }
+}
+set core_box [$block getCoreArea]
+set moved_clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm Y]
+  if {![regexp {^BUFx(12|16|24)} $master] || [$inst getPlacementStatus] ne "PLACED" || $output eq "NULL" ||
+      [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel channel_left channel_bottom channel_right channel_top
+    if {$x < $channel_left || $x > $channel_right || $y < $channel_bottom || $y > $channel_top} {
+      continue
+    }
+    if {$channel_top + $channel_bottom > [$core_box yMin] + [$core_box yMax]} {
+      set new_y [expr {$channel_bottom - $channel_clearance - [[$inst getMaster] getHeight]}]
+    } else {
+      set new_y [expr {$channel_top + $channel_clearance}]
+    }
+    $inst setLocation $x $new_y
+    incr moved_clock_buffers
+    puts [format "Moved %s (%s) out of a macro channel, %.1f um" [$inst getName] $master \
+      [expr {double(abs($new_y - $y)) / $dbu}]]
+    break
+  }
+}
+puts "Moved $moved_clock_buffers clock buffers out of macro channels"
 
 # SLEW
 # Sign-off judges the slew of every net on the routed extraction, also on the nets behind test_mode, which the
