@@ -92,6 +92,10 @@ puts "Moved $moved_clock_buffers clock buffers out of macro channels"
 # put under the limit, and the buffered test_mode net. The repair reads the extraction with test_mode free.
 # Repair cannot buffer a net that reaches a held clock cell (RSZ-3006 on the test_mode net at the cfg clock
 # select), so such nets are held through it, and a buffer that drives one is sized up where it misses.
+# Repair reads its own parasitics, not the SPEF: without an estimate it took wire-load slews in run r09
+# (EST-0027) and left the Booth row select at 355 ps. It gets the placement estimate and a margin of 20%,
+# since that net passed at placement and came out 11% over the limit after routing.
+estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 set clock_cell_nets {}
 foreach net [$block getNets] {
@@ -106,8 +110,8 @@ foreach net [$block getNets] {
     }
   }
 }
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set slew_target 288.0
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set slew_target 256.0
 foreach net $clock_cell_nets {
   $net setDoNotTouch 0
   set driver [$net getFirstOutput]
