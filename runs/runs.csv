@@ -6,3 +6,4 @@ r04_route,f47fd74 RTL with the flow of b800e35 (port-net pass applied by script 
 r05_cts_trial,f47fd74 RTL with the flow of 9ca3953 (three hook fixes applied to the tree database by script),5_1_grt (stopped before detailed routing),79863,78216,50.4,+10.2 (SS func at global route after repair),0,+15.0 (repair margin; shift +0.03 at the tree),0,not routed,210.76 x 140.40
 r06_clean_build,8ae48c1 (checkout moved to 20a0ff1 before the ECO stage; not reached),5_2_route (stopped in iteration 16 with 30 Rect Only violations on M5),80342,78825,50.5,+10.2 (SS func at global route after repair),0,+15.0 (repair margin),0,30 (router; stalled),211.09 x 140.40 (die 30400 um2 over the goal)
 r07_cts_partial,f1977c7,4_cts (global routing running when recorded; cut off by the end of the session),80342,not recorded,not recorded,+10.6 (SS func at the tree after repair),0,"+11.5 func; shift ports mended (scan_out[7] -66.30 to +0.84), -44.92 at register inputs in shift",not reached,not routed,210.76 x 140.40 (die 30354 um2)
+r08_clean_run,bfb40fc,6_final (whole make signoff),80326,84065,53.5 (cell and macro area over the core),-2.7 (SS func at sign-off),-2.7,+6.2 (FF),0,"0 router; sign-off drc 4 (M6.W.3, M7.W.3 at the scan_clk trunk)",210.76 x 140.40 (die 30354 um2)

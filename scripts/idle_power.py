@@ -171,7 +171,9 @@ def bench_run(binary, case, folder, window=None):
 
 # WINDOWS
 def read_hex(path):
-    return [int(line, 16) for line in path.read_text().split()]
+    # The generator's first line is a comment, as $readmemh allows.
+    return [int(word, 16) for line in path.read_text().splitlines() if not line.lstrip().startswith("//")
+            for word in line.split()]
 
 
 def workload_window(case, cycles):
