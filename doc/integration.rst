@@ -132,8 +132,8 @@ The block has a single supply. The static IR-drop limit is 2% per rail (*SHRX
 implementation plan*, Power grid). The block was analysed as a single level that
 owns the whole limit, counted from its M9 pins with ideal supplies there. Drops in
 a hierarchy add, so the chip must keep its own drop to the block's M9 pins within
-what the block leaves over. The share used by the block is filled in from the
-final run:
+what the block leaves over. The share used by the block, from the sign-off of
+run r09:
 
 .. list-table::
    :header-rows: 1
@@ -145,15 +145,15 @@ final run:
      - Share of the 2% limit used
      - Sign-off
    * - ``VDD``
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.490%
+     - 10.40 mV
+     - 74%
+     - pass
    * - ``VSS``
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.636%
+     - 11.50 mV
+     - 82%
+     - pass
 
 The drop is computed at the sustained workload's power at the typical corner,
 with each of the sixteen macros drawing 1.5 mW (24 mW in all). The kit's macro
@@ -204,8 +204,8 @@ every sink, macro clock pins included, in func and capture at both corners. The
 converters' budgets assume this. Setup uncertainty is 3% of each period and hold
 uncertainty 10 ps.
 
-The figures below are filled in from the final run by
-``scripts/integration_figures.py``, which prints this table and the supply and
+The figures below are those of run r09, printed by
+``scripts/integration_figures.py``, which writes this table and the supply and
 scan chain tables from the clock tree report (``make clock-tree-report``) and the
 sign-off report. Insertion is the latest sink's arrival and skew the spread over
 the sinks behind the branch gates, both in ps with the constraints' derates. Mean
@@ -226,40 +226,41 @@ from.
      - Mean arrival FF
    * - ``dsp_clk``
      - func
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 323.7
+     - 61.4
+     - 270.5
+     - 237.1
+     - 65.4
+     - 183.8
    * - ``dsp_clk``
      - capture
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 323.7
+     - 61.4
+     - 270.5
+     - 237.1
+     - 65.4
+     - 183.8
    * - ``tone_clk``
      - func
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 255.1
+     - 58.4
+     - 187.7
+     - 184.8
+     - 53.2
+     - 128.7
    * - ``tone_clk``
      - capture
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 255.1
+     - 58.4
+     - 187.7
+     - 184.8
+     - 53.2
+     - 128.7
 
-Run r04 missed the insertion limit for ``dsp_clk`` at SS (424.9 ps) and met it for
-``tone_clk``. That miss is open, so the chip team should check the final figures
-against its converter budgets before it takes the block.
+Both fast clocks meet the insertion and skew limits at both corners in run r09.
+Two ``tone_clk`` registers, ``tone_entry[101]`` and ``tone_entry[109]``, see a clock
+slew of 126.8 ps at the typical corner against 60 ps, which sign-off lists as open.
+Their arrival is inside the figures above.
 
 Port timing
 -----------
@@ -401,7 +402,101 @@ flops, the reset synchronizers and the macros are outside the chains.
 The two-pulse behaviour and the return to shift are checked by a zero-delay
 simulation of the netlist (``make testmode-sim NETLIST=...``), which writes a
 table of pulses per controller and capture, the shortest high and low phase seen,
-and the shift pulses after each return.
+and the shift pulses after each return. On the routed netlist of run r09 it gave
+the table below, and the synthesized netlist gave the same pulses. The capture
+case runs four captures at one phase, the handover sweep twenty captures with the
+scan enable's fall stepped over a fast cycle, and review cases R5 and S4 their own
+sequences. Times are in ps, and the first pulse in fast cycles after ``scan_en``
+falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 10 10 14 8 12
+
+   * - Test
+     - Clock
+     - Captures
+     - Pulses each
+     - High min
+     - Low min
+     - First pulse
+     - Runts
+     - Shift pulses after return
+   * - capture
+     - ``dsp_clk``
+     - 4
+     - 2
+     - 500
+     - 500
+     - 7.25
+     - 0
+     - 3 of 3, 4 of 4 returns
+   * - capture
+     - ``tone_clk``
+     - 4
+     - 2
+     - 500
+     - 500
+     - 7.70
+     - 0
+     - 3 of 3, 4 of 4 returns
+   * - handover
+     - ``dsp_clk``
+     - 20
+     - 2
+     - 500
+     - 500
+     - 7.00 to 7.95
+     - 0
+     - 3 of 3, 20 of 20 returns
+   * - handover
+     - ``tone_clk``
+     - 20
+     - 2
+     - 500
+     - 500
+     - 7.00 to 7.95
+     - 0
+     - 3 of 3, 20 of 20 returns
+   * - R5
+     - ``dsp_clk``
+     - 3
+     - 2
+     - 500
+     - 500
+     - 7.50
+     - 0
+     - 3 of 3, 3 of 3 returns
+   * - R5
+     - ``tone_clk``
+     - 3
+     - 2
+     - 500
+     - 500
+     - 7.20 to 7.80
+     - 0
+     - 3 of 3, 3 of 3 returns
+   * - S4
+     - ``dsp_clk``
+     - 8
+     - 2
+     - 500
+     - 500
+     - 7.50
+     - 0
+     - 3 of 3, 8 of 8 returns
+   * - S4
+     - ``tone_clk``
+     - 8
+     - 2
+     - 500
+     - 500
+     - 7.00 to 7.88
+     - 0
+     - 3 of 3, 8 of 8 returns
+
+The cfg registers, behind their test mux, see no fast pulse in any capture and
+every shift pulse after each return.
 
 Scan chains
 -----------
@@ -410,9 +505,9 @@ There are eight chains. Bits 0 to 5 of ``scan_in`` and ``scan_out`` carry the si
 dsp chains, bit 6 the tone chain and bit 7 the cfg chain. No chain crosses between
 clock domains. The dsp chains are balanced and set the shift time, at 10 ns per
 flop of the longest chain, so a full load takes about 12.2 us. The lengths below
-are those of run r05 as placed, from the flow's chain report. The chains are
-stitched at placement and later stages keep them, and
-``scripts/integration_figures.py`` prints this table again from the final run.
+are those of run r09, printed by ``scripts/integration_figures.py`` from the
+flow's chain report. The chains are stitched at placement and later stages keep
+them.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +518,25 @@ stitched at placement and later stages keep them, and
      - Flops
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
-     - 1,216
-   * - ``scan_in[1]`` to ``scan_in[5]``, ``scan_out[1]`` to ``scan_out[5]``
+     - 1,218
+   * - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
-     - 1,217 each
+     - 1,218
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``dsp_clk``
+     - 1,218
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``dsp_clk``
+     - 1,218
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``dsp_clk``
+     - 1,218
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``dsp_clk``
+     - 1,218
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``tone_clk``
      - 147
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
-     - 246
+     - 251

@@ -8,78 +8,78 @@ polarizations with an adaptive 4x4 real MIMO. It runs at 1.0 GHz, one 128-bit wo
 per cycle, and sends 96 bits of 6-bit soft values per cycle to the FEC. The flow is
 OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
-![routed layout](runs/images/r04_route.png)
+![routed layout of run r09](runs/images/r09_route.png)
 
-The block is **not signed off**, and release 1.0 is not signed off. The function
-fixes (blind MIMO acquisition, least AGC step) changed the RTL at commit 510611d. The
-clean rebuild of that RTL (run r06, `runs/r06_clean_build.rst`, `make signoff` from an
-empty `build/`) reached detailed routing and stalled there at 30 Rect Only violations
-on M5, with a die 40 um2 over the goal; both causes and two more found on the way are
-fixed in commits 9a7b56a, 2061c60 and f1977c7. Run r07 (`runs/r07_cts_partial.rst`)
-took those fixes to the tree stage before the session ended: die 30,354 um2, every scan and
-ring output mended in shift, `tone_clk` within both limits at the tree, `dsp_clk` still
-over (395.1 ps insertion, 97.5 ps skew at SS, placement estimate).
-The layout figures below are therefore still those of run r04 (`runs/r04_route.rst`:
-RTL of commit f47fd74, flow of b800e35), whose routed database was lost; runs r05 and
-r06 give the clock figures at the tree stage.
+The block is **not signed off**, and release 1.0 is not signed off. The figures
+below come from run r09 (`runs/r09_clean_run.rst`): the flow of commit 3b6ffd6 on
+the RTL of 510611d, built from an empty `build/`, with sign-off and the project's
+checks run on its routed database. Its sign-off ended SIGNOFF FAIL: 27 pins miss
+the slew limit (`electrical`), two tone registers miss the clock slew limit at the
+typical corner (`clocks`, open), and `slack` failed only because its pending row
+had become stale (setup and hold are met; the row is removed). The run was not one
+uninterrupted `make signoff`, as its record explains. The fix for the slew misses
+is committed (dda6a73) and has not been run.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (run r09) | Source |
 |---|---|---|---|
 | Throughput | 1 word per cycle | 1.0000 (`bench_words_per_cycle`) | bench `workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +9.3 ps | r04 `slack` |
-| Hold at SS and FF | >= 0 | func and capture met; shift -36.3 ps at FF at `scan_out[7]` alone | r04 `slack` |
-| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 78.5 ps at SS, 64.5 ps at FF; `tone_clk` 64.3 and 61.1 ps | `make clock-tree-report`, r04 |
-| Insertion per fast domain | 350 ps | `dsp_clk` 424.9 ps at SS, 294.8 ps at FF; `tone_clk` 348.7 and 240.1 ps | same |
-| Clock slew | 60 ps at TT | 66.7 ps at 2 tone pointer pins | r04 `clocks` |
-| Idle standard-cell power | at most 15% of full load | 12.83% (7.00 against 54.55 mW) | `make idle-power`, r04 |
-| SLVT share | at most 28% of cells | 14.6% of 83,557 cells | r04 final database |
-| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.4% placed | r05 placement, `scripts/check_floorplan.py` |
-| Static IR drop | at most 2% per rail | both rails pass at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | r04 `ir` |
-| Placed setup (trial target) | >= -50 ps | -5.85 ps at SS, func, ideal clocks | r04 placement |
-| Signals on M1 to M7 | M7 | met | r04 `routing` |
-| Size | the plan's measured size by unit | 80,342 synthesized (r06); 83,557 after routing (r04) | plan, section Sizing parameter |
+| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +4.2 ps (func and capture), +253.4 ps (shift) | `slack` |
+| Hold at SS and FF | >= 0 in every mode | +4.9 ps at FF | `slack` |
+| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 61.4 ps at SS, 65.4 ps at FF; `tone_clk` 58.4 and 53.2 ps | `make clock-tree-report` |
+| Insertion per fast domain | 350 ps | `dsp_clk` 323.7 ps at SS, 237.1 ps at FF; `tone_clk` 255.1 and 184.8 ps | same |
+| Clock slew | 60 ps at TT | 126.8 ps at 2 tone registers (open) | `clocks` |
+| Signal slew | Liberty's 320 ps | 27 pins over at SS, worst 354.7 ps (open) | `electrical` |
+| Idle standard-cell power | at most 15% of full load | see the run record | `make idle-power` |
+| SLVT share | at most 28% of cells | 11.0% (9,253 of 84,042 cells, counted by cell name in the routed netlist) | r09 netlist |
+| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.6% placed, 53.5% routed | `scripts/check_floorplan.py`, `goals` |
+| Static IR drop | at most 2% per rail | VDD 1.49%, VSS 1.64% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
+| DRC | no class beyond a stock block's | 0 on 66 of 330 windows | `drc` |
+| Signals on M1 to M7 | M7 | met | `routing` |
+| Size | the plan's measured size by unit | 80,326 synthesized, 84,042 after routing | `size`, plan section Sizing parameter |
 
-Other sign-off checks of run r04 that passed: lock, design, bench (12 runs),
-coverage, mutants (26 of 30 and 19 of 20), size, structure, crossings, equiv, rtl,
-gatesim (24 of 24), placement, macros, grid, routing, power, electrical, drc
-(stock-block rule classes aside, on 66 of 330 windows), lvs (traced pins, as the kit
-has no LVS deck), corners, parasitics, constrained, sdc, exceptions and goals.
+Other sign-off checks of run r09 that passed: lock, design, bench (12 runs, 24
+cases), coverage (99.7% of lines, 98.9% of branches), mutants (26 of 30 and 19 of
+20), structure, crossings, equiv, rtl, gatesim (24 of 24), placement, macros, grid,
+parasitics, corners, power, constrained, sdc, exceptions, lvs (traced pins, as the kit
+has no LVS deck) and goals. The project's checks on the same database passed: the
+floorplan check, scan flush through all eight chains (7,706 flops), the controller
+simulation on the routed and the synthesized netlist, the four-state reset run,
+the macro collision test, the clock-tree report and the load check of every
+hand-off view.
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface notes, plan (with the measured size by unit) and review
-  table in `doc/`, with each review case named against its test; a third review of
-  the blind acquisition and the AGC step (T1 to T11) is entered with what the
-  reference model showed.
+  table in `doc/`; a third review of the blind acquisition and the AGC step (T1 to
+  T11) is entered with what the reference model showed, and the cases it asked for
+  (T4, T7, T8, T10, T11) run in the bench and the model check.
 - Reference model with property checks, generated cases, full RTL at
-  `UPDATE_SAMPLES` = 1, self-checking testbench (12 runs of 24 cases), with the review cases of T4, T7, T8,
-  T10 and T11 compared against the reference model.
+  `UPDATE_SAMPLES` = 1, self-checking testbench (12 runs of 24 cases, each compared
+  cycle by cycle with the reference model).
 - MIMO acquisition: the blind start locks all 100 random channels, every run of the
   45 and 90 degree channels and every S5 seed below 1% decision errors after the
-  stated 576 words (reference model check); the bench runs a channel that the old
-  start locked wrongly. The AGC recovers from a zero gain at every `agc_shift`.
+  stated 576 words (reference model check). The AGC recovers from a zero gain at
+  every `agc_shift`.
 - Outline at the locked goal: die 30,354 um2 (at most 30,360), core 210.76 x
-  140.40 um, 50.4% placed utilization (run r05).
-- Clock roots placed by script, trunks on M6 and M7 with a double-width rule,
-  branches balanced to the latest; at the tree stage `dsp_clk` insertion fell from
-  447.1 to 364.8 ps at SS (placement estimate, r04 against r05).
-- Shift hold: a pass after the tree and a port pass in the ECO stage, each with the
-  shift constraints alone.
-- Controller netlist table, view writing and loading, idle-power record and the
-  integration notes are written (`doc/integration.rst`); their figures come from the
-  clean run.
+  140.40 um.
+- Clock insertion and skew in both fast domains at both corners, routed (run r09):
+  clock roots placed by script, a buffer after the dsp select, ICGx4 gates, late
+  leaves retapped, branches balanced to the latest.
+- Setup and hold in every mode and corner, shift included; IR drop and DRC, after the
+  ECO stage moved large clock buffers out of the macro channels and the trunk rule
+  took three times the least width.
+- Hand-off: views written and each loaded in a fresh session (`make views`,
+  `make views-check`), the controller table on both netlists, and
+  `doc/integration.rst` with the measured clock, supply and chain figures of r09.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- A whole `make signoff` of the frozen RTL with the last flow fixes (`clean_run`); the
-  slack, clocks and `clock_insertion` rows carry the r04 figures until then.
-- `dsp_clk` insertion and skew (424.9 ps routed in r04; 364.8 to 395.1 ps at the tree
-  in r05 to r07, placement estimate) against 350 ps and 80 ps.
-- The hand-off deliverables from a final routed database: controller table on the
-  routed netlist, idle ratio, views and their load check, and the measured figures in
-  `doc/integration.rst`.
+- Signal slew, 27 pins (`shrx:electrical`); the ECO fix is committed and not run.
+- Clock slew at two tone registers on a leaf that the tree builder spread over
+  130 um (`shrx:clocks`); a leaf split is not written.
+- One uninterrupted `make signoff` that passes (`clean_run`).
 - Reference-model misses of the third review: acquisition after exactly 576 words in
   3 of 500 startups (`acquisition_time`), gain swing with the least AGC step
   (`agc_gain_swing`), update rounding bias (`mimo_update_bias`), and acquisition at
@@ -97,8 +97,11 @@ changes of that commit is unchanged.
 
 ## Release 1.0
 
-Release 1.0 is not signed off: `signoff run signoff/shrx.toml --release` has not been
-run, because rows stand in `signoff/pending`. No `v1.0` tag is set.
+Release 1.0 is not signed off. `signoff run signoff/shrx.toml --release` has not been
+run, because the rows above stand in `signoff/pending`, and no `v1.0` tag is set.
+Version 1.0 would contain the RTL of 510611d, the flow, constraints and scripts that
+rebuild the block with `make signoff`, the hand-off views that `make views` writes
+and the integration notes. It does not yet contain a database that passes sign-off.
 
 ## Building
 
