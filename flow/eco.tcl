@@ -138,6 +138,10 @@ foreach net $clock_cell_nets {
 }
 set_case_analysis 0 [get_ports test_mode]
 
+# The timing repairs read the extraction again, since the estimate above took its place (384 hold misses
+# in a trial on run r09's database).
+read_extraction
+
 # TIMING REPAIR
 # The ECO mends misses alone, with a setup margin of 5 ps, so that a clean database is written back nearly
 # unchanged: every rerouted net is a risk for the router (DRT-1231 on an untouched pin in this run's first
