@@ -164,8 +164,8 @@ With traffic stopped, idle gating stops five of the six dsp branches
 (specification, Idle gating). The target for the per-port idle budget is a
 standard-cell power of at most 15% of full load, measured by ``make idle-power``
 on the routed netlist with its own extraction at the typical corner, from the
-activity of the sustained workload and of a port-down run. Run r04 gave 12.83%
-(7.00 mW against 54.55 mW).
+activity of the sustained workload and of a port-down run. Run r09 gave 11.45%
+(6.252 mW against 54.608 mW).
 
 Clocks
 ------

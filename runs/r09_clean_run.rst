@@ -34,6 +34,9 @@ What the tools reported
       clocks      slew/func/TT: 126.79 ps (at most 60), tone_entry[101]$_SDFF_PP0_/CLK; 2 of 7730 pins
     clock-tree-report, routed, SS func: dsp_clk select output 67.2 ps, insertion 323.7 ps, skew 61.4 ps;
                 tone_clk 255.1 and 58.4 ps. FF: dsp_clk 237.1 and 65.4 ps, tone_clk 184.8 and 53.2 ps.
+    idle-power: idle ratio: 11.45% (limit 15%), IDLE POWER PASS; workload 54.608 mW over dsp cycles
+                13000 to 13999 of case workload, port down 6.252 mW over cycles 10911 to 11500 of case
+                port_down (build/power/idle/workload_clean.vcd and port_down_clean.vcd), TT, own SPEF
     views-check: VIEWS CHECK PASS
     own checks: floorplan, scan flush (8 chains, 7706 flops), controller simulation on the routed and
                 the synthesized netlist, four-state, macro collision and clock-tree report pass
@@ -88,6 +91,9 @@ Before and after
    * - Views check
      - fail (supply pins, dummy loads)
      - pass
+   * - Idle ratio
+     - 11.31% (check failed on the dummy loads)
+     - 11.45%, pass
 
 Per stage at SS in func, the dsp select's output moved from 93.7 to 67.2 ps, the gates from 114 to
 123 ps to 111 to 115 ps, and the latest register of each branch from 299.6 to 348.2 ps to 293.2 to

@@ -31,7 +31,7 @@ is committed (dda6a73) and has not been run.
 | Insertion per fast domain | 350 ps | `dsp_clk` 323.7 ps at SS, 237.1 ps at FF; `tone_clk` 255.1 and 184.8 ps | same |
 | Clock slew | 60 ps at TT | 126.8 ps at 2 tone registers (open) | `clocks` |
 | Signal slew | Liberty's 320 ps | 27 pins over at SS, worst 354.7 ps (open) | `electrical` |
-| Idle standard-cell power | at most 15% of full load | see the run record | `make idle-power` |
+| Idle standard-cell power | at most 15% of full load | 11.45% (6.252 against 54.608 mW at TT, routed netlist with its own SPEF) | `make idle-power` |
 | SLVT share | at most 28% of cells | 11.0% (9,253 of 84,042 cells, counted by cell name in the routed netlist) | r09 netlist |
 | Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.6% placed, 53.5% routed | `scripts/check_floorplan.py`, `goals` |
 | Static IR drop | at most 2% per rail | VDD 1.49%, VSS 1.64% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
@@ -46,8 +46,8 @@ parasitics, corners, power, constrained, sdc, exceptions, lvs (traced pins, as t
 has no LVS deck) and goals. The project's checks on the same database passed: the
 floorplan check, scan flush through all eight chains (7,706 flops), the controller
 simulation on the routed and the synthesized netlist, the four-state reset run,
-the macro collision test, the clock-tree report and the load check of every
-hand-off view.
+the macro collision test, the clock-tree report, the idle-power ratio and the load
+check of every hand-off view.
 
 ## What is closed and what is open
 
