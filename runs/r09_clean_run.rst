@@ -103,8 +103,13 @@ What is still open, and why
 ---------------------------
 
 * Slew (27 pins). The ECO's ``repair_design`` ran with no parasitic estimate (EST-0027 in its log) and
-  judged the nets by wire-load models, so the Booth row select of 79 loads was not seen. Commit dda6a73
-  gives it the placement estimate and a margin of 20%; it has not been run.
+  judged the nets by wire-load models, so the Booth row select of 79 loads was not seen. Commits dda6a73
+  and 3931b10 give it the placement estimate and a margin of 20%, and read the extraction back for the
+  timing repairs. A trial of that ECO on this run's routed database (``make eco final`` in a copy, then
+  ``signoff run --only electrical,slack,clocks``) repaired 10 nets with 18 buffers and routed clean, and
+  slack passed (setup met, no hold miss), but the slew check still found 34 pins at SS, with the same
+  worst pin at 354.7 ps. The estimate does not show that net's routed slew either, and the cause is not
+  found. Sizing the net's BUFx10 driver up, or splitting its 79 loads, is the next step.
 * Clock slew at two tone registers. The tree builder put ``tone_entry[101]`` and ``[109]`` at x = 14 um
   on one leaf with five registers at x = 144 um, and the far-leaf move left the leaf 88 um from the two.
   A leaf whose registers lie that far apart must be split in two. Not written.
@@ -112,5 +117,5 @@ What is still open, and why
 What was not run
 ----------------
 
-The ECO fix of dda6a73 and a leaf split. The DRC deck saw a fifth of the die. The setup margin at SS
+A leaf split; the ECO fix only as the trial above. The DRC deck saw a fifth of the die. The setup margin at SS
 is 4.2 ps.

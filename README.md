@@ -17,8 +17,9 @@ checks run on its routed database. Its sign-off ended SIGNOFF FAIL: 27 pins miss
 the slew limit (`electrical`), two tone registers miss the clock slew limit at the
 typical corner (`clocks`, open), and `slack` failed only because its pending row
 had become stale (setup and hold are met; the row is removed). The run was not one
-uninterrupted `make signoff`, as its record explains. The fix for the slew misses
-is committed (dda6a73) and has not been run.
+uninterrupted `make signoff`, as its record explains. A slew repair in the ECO with
+the placement estimate (dda6a73, 3931b10) was tried once on r09's routed database
+and left the worst pin unchanged, so the slew misses stay open.
 
 ## Targets and measured results
 
@@ -76,7 +77,8 @@ Closed:
   `doc/integration.rst` with the measured clock, supply and chain figures of r09.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Signal slew, 27 pins (`shrx:electrical`); the ECO fix is committed and not run.
+- Signal slew, 27 pins (`shrx:electrical`); the repair tried in the ECO did not reach
+  the worst net, a Booth row select of 79 loads.
 - Clock slew at two tone registers on a leaf that the tree builder spread over
   130 um (`shrx:clocks`); a leaf split is not written.
 - One uninterrupted `make signoff` that passes (`clean_run`).
