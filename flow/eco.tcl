@@ -94,7 +94,8 @@ puts "Moved $moved_clock_buffers clock buffers out of macro channels"
 # select), so such nets are held through it, and a buffer that drives one is sized up where it misses.
 # Repair reads its own parasitics, not the SPEF: without an estimate it took wire-load slews in run r09
 # (EST-0027) and left the Booth row select at 355 ps. It gets the placement estimate and a margin of 20%,
-# since that net passed at placement and came out 11% over the limit after routing.
+# since that net passed at placement and came out 11% over the limit after routing. In a trial on run r09's
+# routed database this still left that net at 355 ps, so the estimate does not show its slew either.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 set clock_cell_nets {}
