@@ -86,62 +86,11 @@ foreach inst [$block getInsts] {
 puts "Moved $moved_clock_buffers clock buffers out of macro channels"
 
 # SLEW
-# Sign-off judges the slew of every net on the routed extraction, also on the nets behind test_mode, which the
-# flow's constraints hold at 0 so that the timer computes no slew there. In run r08, 44 pins missed the
-# Liberty limit of 320 ps, up to 352 ps: a Booth row select of 79 loads, whose slew the placement estimate
-# put under the limit, and the buffered test_mode net. The repair reads the extraction with test_mode free.
-# Repair cannot buffer a net that reaches a held clock cell (RSZ-3006 on the test_mode net at the cfg clock
-# select), so such nets are held through it, and a buffer that drives one is sized up where it misses.
-# Repair reads its own parasitics, not the SPEF: without an estimate it took wire-load slews in run r09
-# (EST-0027) and left the Booth row select at 355 ps. It gets the placement estimate and a margin of 20%,
-# since that net passed at placement and came out 11% over the limit after routing. In a trial on run r09's
-# routed database this still left that net at 355 ps, so the estimate does not show its slew either.
-estimate_parasitics -placement
+# The repair reads the extraction that the ECO loaded, with test_mode free (see the step's own notes).
+source $::env(FLOW_DIR)/eco_slew.tcl
 unset_case_analysis [get_ports test_mode]
-set clock_cell_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend clock_cell_nets $net
-      break
-    }
-  }
-}
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-set slew_target 256.0
-foreach net $clock_cell_nets {
-  $net setDoNotTouch 0
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_pins -quiet [string map {\\ \\\\} $name]]
-    }
-    if {$pin ne ""} {
-      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  set master [[$inst getMaster] getName]
-  if {$slew > $slew_target && [regexp {^BUFx[0-9a-z]+_ASAP7_75t_(.+)$} $master match flavor]} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
-    puts [format "Sized %s up from %s for %.1f ps of slew on %s" [$inst getName] $master $slew [$net getName]]
-  }
-}
+repair_slew_on_extraction $slew_target $split_loads $split_group
 set_case_analysis 0 [get_ports test_mode]
-
-# The timing repairs read the extraction again, since the estimate above took its place (384 hold misses
-# in a trial on run r09's database).
-read_extraction
 
 # TIMING REPAIR
 # The ECO mends misses alone, with a setup margin of 5 ps, so that a clean database is written back nearly

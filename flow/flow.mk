@@ -33,7 +33,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk $(wildcard flow/hooks/*ct
 	flow/hooks/port_buffers.tcl flow/hooks/late_leaves.tcl flow/shift_hold.tcl flow/port_hold.tcl \
 	$(sort $(wildcard flow/constraints/*.sdc))
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route.mk $(wildcard flow/hooks/*route*.tcl)
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/port_hold.tcl flow/port_nets.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/port_hold.tcl flow/port_nets.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage

@@ -89,6 +89,89 @@ foreach entry $::macro_clock_pins {
 global_connect
 puts "Gave $count macro clock pins a buffer beside a leaf of their tree"
 
+# WIDE LEAVES
+# The tree builder can give one leaf buffer registers far apart: in run r09 clknet_4_14_0_tone_clock drove two
+# tone input registers at x = 14 um and four at x = 144 um, 156 um of half perimeter, and the far-leaf move
+# below could bring its buffer near one group only (126.8 ps of clock slew at TT at the other two, limit 60).
+# Every other leaf spanned 91 um or less in that run and met the limit. A leaf whose registers span more than
+# 100 um is split at the widest gap between its registers along its longer side; the part away from the
+# buffer gets a copy of the buffer on the same input net, and the far-leaf move then places each buffer at
+# its registers. The dummy loads stay on the first buffer.
+set wide_leaf_span [expr {100 * $dbu}]
+set split_leaves 0
+set pending [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $wide_leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set buffer_position [expr {$axis == 1 ? $buffer_x : $buffer_y}]
+  set low_end [lindex $low end $axis]
+  set high_start [lindex $high 0 $axis]
+  set moved [expr {abs($buffer_position - $low_end) <= abs($buffer_position - $high_start) ? $high : $low}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$split_leaves"]
+  set copy_net [odb::dbNet_create $block "clknet_split_$split_leaves"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  puts [format "Split leaf %s (%.1f um): %d registers moved to %s" [$net getName] \
+    [expr {double($width + $height) / $dbu}] [llength $moved] [$copy getName]]
+  incr split_leaves
+  lappend pending $net $copy_net
+}
+global_connect
+puts "Split $split_leaves wide leaves"
+
 # FAR LEAVES
 # A leaf buffer of the tree can sit at its tap, far from the few registers it drives: in run r03 one drove
 # five tone pointer registers 96 um away, with 110 ps of slew at their clock pins. Such a buffer is moved,
