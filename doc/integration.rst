@@ -133,7 +133,7 @@ implementation plan*, Power grid). The block was analysed as a single level that
 owns the whole limit, counted from its M9 pins with ideal supplies there. Drops in
 a hierarchy add, so the chip must keep its own drop to the block's M9 pins within
 what the block leaves over. The share used by the block, from the sign-off of
-run r09:
+run r10:
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +145,12 @@ run r09:
      - Share of the 2% limit used
      - Sign-off
    * - ``VDD``
-     - 1.490%
+     - 1.480%
      - 10.40 mV
      - 74%
      - pass
    * - ``VSS``
-     - 1.636%
+     - 1.637%
      - 11.50 mV
      - 82%
      - pass
@@ -164,8 +164,8 @@ With traffic stopped, idle gating stops five of the six dsp branches
 (specification, Idle gating). The target for the per-port idle budget is a
 standard-cell power of at most 15% of full load, measured by ``make idle-power``
 on the routed netlist with its own extraction at the typical corner, from the
-activity of the sustained workload and of a port-down run. Run r09 gave 11.45%
-(6.252 mW against 54.608 mW).
+activity of the sustained workload and of a port-down run. Run r10 gave 11.48%
+(6.275 mW against 54.650 mW).
 
 Clocks
 ------
@@ -204,7 +204,7 @@ every sink, macro clock pins included, in func and capture at both corners. The
 converters' budgets assume this. Setup uncertainty is 3% of each period and hold
 uncertainty 10 ps.
 
-The figures below are those of run r09, printed by
+The figures below are those of run r10, printed by
 ``scripts/integration_figures.py``, which writes this table and the supply and
 scan chain tables from the clock tree report (``make clock-tree-report``) and the
 sign-off report. Insertion is the latest sink's arrival and skew the spread over
@@ -226,41 +226,40 @@ from.
      - Mean arrival FF
    * - ``dsp_clk``
      - func
-     - 323.7
-     - 61.4
-     - 270.5
-     - 237.1
-     - 65.4
-     - 183.8
+     - 319.7
+     - 58.6
+     - 270.4
+     - 233.4
+     - 62.4
+     - 183.9
    * - ``dsp_clk``
      - capture
-     - 323.7
-     - 61.4
-     - 270.5
-     - 237.1
-     - 65.4
-     - 183.8
+     - 319.7
+     - 58.6
+     - 270.4
+     - 233.4
+     - 62.4
+     - 183.9
    * - ``tone_clk``
      - func
-     - 255.1
-     - 58.4
-     - 187.7
-     - 184.8
-     - 53.2
-     - 128.7
+     - 261.3
+     - 62.4
+     - 186.7
+     - 179.6
+     - 46.5
+     - 127.4
    * - ``tone_clk``
      - capture
-     - 255.1
-     - 58.4
-     - 187.7
-     - 184.8
-     - 53.2
-     - 128.7
+     - 261.3
+     - 62.4
+     - 186.7
+     - 179.6
+     - 46.5
+     - 127.4
 
-Both fast clocks meet the insertion and skew limits at both corners in run r09.
-Two ``tone_clk`` registers, ``tone_entry[101]`` and ``tone_entry[109]``, see a clock
-slew of 126.8 ps at the typical corner against 60 ps, which sign-off lists as open.
-Their arrival is inside the figures above.
+Both fast clocks meet the insertion and skew limits at both corners in run r10,
+and the worst clock slew at a register is 47.6 ps at the typical corner (limit
+60 ps).
 
 Port timing
 -----------
@@ -402,7 +401,7 @@ flops, the reset synchronizers and the macros are outside the chains.
 The two-pulse behaviour and the return to shift are checked by a zero-delay
 simulation of the netlist (``make testmode-sim NETLIST=...``), which writes a
 table of pulses per controller and capture, the shortest high and low phase seen,
-and the shift pulses after each return. On the routed netlist of run r09 it gave
+and the shift pulses after each return. On the routed netlist of run r10 it gave
 the table below, and the synthesized netlist gave the same pulses. The capture
 case runs four captures at one phase, the handover sweep twenty captures with the
 scan enable's fall stepped over a fast cycle, and review cases R5 and S4 their own
@@ -505,7 +504,7 @@ There are eight chains. Bits 0 to 5 of ``scan_in`` and ``scan_out`` carry the si
 dsp chains, bit 6 the tone chain and bit 7 the cfg chain. No chain crosses between
 clock domains. The dsp chains are balanced and set the shift time, at 10 ns per
 flop of the longest chain, so a full load takes about 12.2 us. The lengths below
-are those of run r09, printed by ``scripts/integration_figures.py`` from the
+are those of run r10, printed by ``scripts/integration_figures.py`` from the
 flow's chain report. The chains are stitched at placement and later stages keep
 them.
 

@@ -8,3 +8,4 @@ r06_clean_build,8ae48c1 (checkout moved to 20a0ff1 before the ECO stage; not rea
 r07_cts_partial,f1977c7,4_cts (global routing running when recorded; cut off by the end of the session),80342,not recorded,not recorded,+10.6 (SS func at the tree after repair),0,"+11.5 func; shift ports mended (scan_out[7] -66.30 to +0.84), -44.92 at register inputs in shift",not reached,not routed,210.76 x 140.40 (die 30354 um2)
 r08_clean_run,bfb40fc,6_final (whole make signoff),80326,84065,53.5 (cell and macro area over the core),-2.7 (SS func at sign-off),-2.7,+6.2 (FF),0,"0 router; sign-off drc 4 (M6.W.3, M7.W.3 at the scan_clk trunk)",210.76 x 140.40 (die 30354 um2)
 r09_clean_run,3b6ffd6 (place at 9da00dd and the tree at d6cfeb2 with the same stage inputs; views and sign-off by hand on the first ECO pass),6_final (whole flow; sign-off and checks on a copy),80326,84042,53.5 (cell and macro area over the core),+4.2 (SS func at sign-off),0,+4.9 (FF),0,0 router; sign-off drc 0,210.76 x 140.40 (die 30354 um2)
+r10_clean_run,53fea65,6_final (one uninterrupted make signoff; SIGNOFF PASS),80326,84065,53.6 (cell and macro area over the core),+4.1 (SS func at sign-off),0,+0.8 (FF),0,0 router; sign-off drc 0,210.76 x 140.40 (die 30354 um2)

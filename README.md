@@ -8,40 +8,36 @@ polarizations with an adaptive 4x4 real MIMO. It runs at 1.0 GHz, one 128-bit wo
 per cycle, and sends 96 bits of 6-bit soft values per cycle to the FEC. The flow is
 OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
-![routed layout of run r09](runs/images/r09_route.png)
+![routed layout of run r10](runs/images/r10_route.png)
 
-The block is **not signed off**, and release 1.0 is not signed off. The figures
-below come from run r09 (`runs/r09_clean_run.rst`): the flow of commit 3b6ffd6 on
-the RTL of 510611d, built from an empty `build/`, with sign-off and the project's
-checks run on its routed database. Its sign-off ended SIGNOFF FAIL: 27 pins miss
-the slew limit (`electrical`), two tone registers miss the clock slew limit at the
-typical corner (`clocks`, open), and `slack` failed only because its pending row
-had become stale (setup and hold are met; the row is removed). The run was not one
-uninterrupted `make signoff`, as its record explains. A slew repair in the ECO with
-the placement estimate (dda6a73, 3931b10) was tried once on r09's routed database
-and left the worst pin unchanged, so the slew misses stay open.
+The block is **signed off**: run r10 (`runs/r10_clean_run.rst`), one uninterrupted
+`make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`, ended with
+SIGNOFF PASS, every project check passed on the same routed database, and
+`signoff run signoff/shrx.toml --release` passed on it too. Every figure below comes
+from that run. Five rows of the project's own stand open in `signoff/pending`: four
+reference-model checks of the third review and five mutant survivors (see below).
 
 ## Targets and measured results
 
-| Target | Limit | Measured (run r09) | Source |
+| Target | Limit | Measured (run r10) | Source |
 |---|---|---|---|
 | Throughput | 1 word per cycle | 1.0000 (`bench_words_per_cycle`) | bench `workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +4.2 ps (func and capture), +253.4 ps (shift) | `slack` |
-| Hold at SS and FF | >= 0 in every mode | +4.9 ps at FF | `slack` |
-| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 61.4 ps at SS, 65.4 ps at FF; `tone_clk` 58.4 and 53.2 ps | `make clock-tree-report` |
-| Insertion per fast domain | 350 ps | `dsp_clk` 323.7 ps at SS, 237.1 ps at FF; `tone_clk` 255.1 and 184.8 ps | same |
-| Clock slew | 60 ps at TT | 126.8 ps at 2 tone registers (open) | `clocks` |
-| Signal slew | Liberty's 320 ps | 27 pins over at SS, worst 354.7 ps (open) | `electrical` |
-| Idle standard-cell power | at most 15% of full load | 11.45% (6.252 against 54.608 mW at TT, routed netlist with its own SPEF) | `make idle-power` |
-| SLVT share | at most 28% of cells | 11.0% (9,253 of 84,042 cells, counted by cell name in the routed netlist) | r09 netlist |
-| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.6% placed, 53.5% routed | `scripts/check_floorplan.py`, `goals` |
-| Static IR drop | at most 2% per rail | VDD 1.49%, VSS 1.64% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
+| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +4.1 ps (func and capture), +251.2 ps (shift) | `slack` |
+| Hold at SS and FF | >= 0 in every mode | +0.8 ps at FF, into a macro's write data (estimate: typical-only macro view) | `slack` |
+| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 58.6 ps at SS, 62.4 ps at FF; `tone_clk` 62.4 and 46.5 ps | `make clock-tree-report` |
+| Insertion per fast domain | 350 ps | `dsp_clk` 319.7 ps at SS, 233.4 ps at FF; `tone_clk` 261.3 and 179.6 ps | same |
+| Clock slew | 60 ps at TT | 47.6 ps | `clocks` |
+| Signal slew | Liberty's 320 ps | 0 pins over; worst 279.6 ps at SS, 265.9 ps at FF | `electrical` |
+| Idle standard-cell power | at most 15% of full load | 11.48% (6.275 against 54.650 mW at TT, routed netlist with its own SPEF) | `make idle-power` |
+| SLVT share | at most 28% of cells | 11.0% (9,268 of 84,065 cells, counted by cell name in the routed netlist) | r10 netlist |
+| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.6% placed, 53.6% routed | `scripts/check_floorplan.py`, `goals` |
+| Static IR drop | at most 2% per rail | VDD 1.48%, VSS 1.64% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
 | DRC | no class beyond a stock block's | 0 on 66 of 330 windows | `drc` |
 | Signals on M1 to M7 | M7 | met | `routing` |
-| Size | the plan's measured size by unit | 80,326 synthesized, 84,042 after routing | `size`, plan section Sizing parameter |
+| Size | the plan's measured size by unit | 80,326 synthesized, 84,065 after routing | `size`, plan section Sizing parameter |
 
-Other sign-off checks of run r09 that passed: lock, design, bench (12 runs, 24
-cases), coverage (99.7% of lines, 98.9% of branches), mutants (26 of 30 and 19 of
+The other sign-off checks of run r10 passed as well: lock, design, bench (12 runs,
+24 cases), coverage (99.7% of lines, 98.9% of branches), mutants (26 of 30 and 19 of
 20), structure, crossings, equiv, rtl, gatesim (24 of 24), placement, macros, grid,
 parasitics, corners, power, constrained, sdc, exceptions, lvs (traced pins, as the kit
 has no LVS deck) and goals. The project's checks on the same database passed: the
@@ -66,28 +62,29 @@ Closed:
   every `agc_shift`.
 - Outline at the locked goal: die 30,354 um2 (at most 30,360), core 210.76 x
   140.40 um.
-- Clock insertion and skew in both fast domains at both corners, routed (run r09):
+- Clock insertion, skew and slew in both fast domains at both corners, routed:
   clock roots placed by script, a buffer after the dsp select, ICGx4 gates, late
-  leaves retapped, branches balanced to the latest.
-- Setup and hold in every mode and corner, shift included; IR drop and DRC, after the
-  ECO stage moved large clock buffers out of the macro channels and the trunk rule
-  took three times the least width.
+  leaves retapped, wide leaves split, branches balanced to the latest.
+- Setup and hold in every mode and corner, shift included; signal slew, after the
+  ECO stage mends nets over 270 ps on the routed extraction; IR drop and DRC.
+- One uninterrupted `make signoff` from an empty `build/` with SIGNOFF PASS and
+  every project check passing (run r10), and `--release` passing on its database.
 - Hand-off: views written and each loaded in a fresh session (`make views`,
   `make views-check`), the controller table on both netlists, and
-  `doc/integration.rst` with the measured clock, supply and chain figures of r09.
+  `doc/integration.rst` with the measured clock, supply and chain figures of r10.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Signal slew, 27 pins (`shrx:electrical`); the repair tried in the ECO did not reach
-  the worst net, a Booth row select of 79 loads.
-- Clock slew at two tone registers on a leaf that the tree builder spread over
-  130 um (`shrx:clocks`); a leaf split is not written.
-- One uninterrupted `make signoff` that passes (`clean_run`).
 - Reference-model misses of the third review: acquisition after exactly 576 words in
   3 of 500 startups (`acquisition_time`), gain swing with the least AGC step
   (`agc_gain_swing`), update rounding bias (`mimo_update_bias`), and acquisition at
-  the two ends of the stated level window (`level_window`, model check T4).
+  the two ends of the stated level window (`level_window`, model check T4). Each
+  needs an RTL or specification change, which would reopen the RTL freeze.
 - Five mutants survive the mutants check (`mutant_survivors`); RTL assertions catch
-  each in the bench's own RTL simulation.
+  each in the bench's own RTL simulation, but the mutants check simulates a
+  flattened netlist without assertions, and none of them reaches a port.
+
+Noted, not failing: hold at FF is met by 0.8 ps on a path into a macro, whose view
+is typical only, and the sign-off DRC deck covers 66 of the die's 330 windows.
 
 ## RTL freeze
 
@@ -99,11 +96,15 @@ changes of that commit is unchanged.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. `signoff run signoff/shrx.toml --release` has not been
-run, because the rows above stand in `signoff/pending`, and no `v1.0` tag is set.
-Version 1.0 would contain the RTL of 510611d, the flow, constraints and scripts that
-rebuild the block with `make signoff`, the hand-off views that `make views` writes
-and the integration notes. It does not yet contain a database that passes sign-off.
+Version 1.0 is the design, flow, constraints and scripts of commit 53fea65 (RTL of
+510611d), with the run record and README of the commit tagged `v1.0`, whose design
+and flow files are those of 53fea65. `signoff run signoff/shrx.toml --release`
+passed on the routed database of run r10 (SIGNOFF PASS, 29 checks passed, recorded
+in `runs/r10_clean_run.rst`). The release contains the RTL, the flow that rebuilds
+the block with `make signoff`, the hand-off views that `make views` writes and the
+integration notes. It does not contain a fix for the five open rows above, which
+are known limitations of this version: the reference-model misses T1, T4, T5 and
+T9, and five mutants that the bench does not catch.
 
 ## Building
 
