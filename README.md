@@ -97,14 +97,16 @@ changes of that commit is unchanged.
 ## Release 1.0
 
 Version 1.0 is the design, flow, constraints and scripts of commit 53fea65 (RTL of
-510611d), with the run record and README of the commit tagged `v1.0`, whose design
-and flow files are those of 53fea65. `signoff run signoff/shrx.toml --release`
+510611d), with the run record and this README, in the commit tagged `v1.0`, whose
+design and flow files are those of 53fea65. `signoff run signoff/shrx.toml --release`
 passed on the routed database of run r10 (SIGNOFF PASS, 29 checks passed, recorded
-in `runs/r10_clean_run.rst`). The release contains the RTL, the flow that rebuilds
-the block with `make signoff`, the hand-off views that `make views` writes and the
-integration notes. It does not contain a fix for the five open rows above, which
-are known limitations of this version: the reference-model misses T1, T4, T5 and
-T9, and five mutants that the bench does not catch.
+in `runs/r10_clean_run.rst`), so the block's sign-off holds for this release. The
+release is not complete, however: the five rows of the project's own listed above
+stand open in `signoff/pending` and are the known limitations of version 1.0 (the
+reference-model misses T1, T4, T5 and T9, and five mutants that the bench does not
+catch). The release contains the RTL, the flow that rebuilds the block with
+`make signoff`, the hand-off views that `make views` writes and the integration
+notes. It does not contain fixes for those rows.
 
 ## Building
 
