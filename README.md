@@ -14,7 +14,8 @@ The block is **signed off**: run r10 (`runs/r10_clean_run.rst`), one uninterrupt
 `make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`, ended with
 SIGNOFF PASS, every project check passed on the same routed database, and
 `signoff run signoff/shrx.toml --release` passed on it too. Every figure below comes
-from that run. Five rows of the project's own stand open in `signoff/pending`: four
+from that run. A clean rebuild of the same commit stopped in the ECO stage and did not
+repeat r10 (see Release 1.0). Five rows of the project's own stand open in `signoff/pending`: four
 reference-model checks of the third review and five mutant survivors (see below).
 
 ## Targets and measured results
@@ -73,6 +74,10 @@ Closed:
   `make views-check`), the controller table on both netlists, and
   `doc/integration.rst` with the measured clock, supply and chain figures of r10.
 
+Open:
+- Reproducibility: a clean rebuild of release 1.0 stopped in the ECO's detailed routing
+  (DRT-1231, see Release 1.0), so the sign-off of r10 has not been repeated.
+
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reference-model misses of the third review: acquisition after exactly 576 words in
   3 of 500 startups (`acquisition_time`), gain swing with the least AGC step
@@ -96,17 +101,32 @@ changes of that commit is unchanged.
 
 ## Release 1.0
 
-Version 1.0 is the design, flow, constraints and scripts of commit 53fea65 (RTL of
-510611d), with the run record and this README, in the commit tagged `v1.0`, whose
-design and flow files are those of 53fea65. `signoff run signoff/shrx.toml --release`
-passed on the routed database of run r10 (SIGNOFF PASS, 29 checks passed, recorded
-in `runs/r10_clean_run.rst`), so the block's sign-off holds for this release. The
-release is not complete, however: the five rows of the project's own listed above
-stand open in `signoff/pending` and are the known limitations of version 1.0 (the
-reference-model misses T1, T4, T5 and T9, and five mutants that the bench does not
-catch). The release contains the RTL, the flow that rebuilds the block with
-`make signoff`, the hand-off views that `make views` writes and the integration
-notes. It does not contain fixes for those rows.
+Release 1.0 is commit 0df65f3, whose design, flow, constraints and scripts are those of
+commit 53fea65 (RTL of 510611d); its figures come from run r10 alone.
+`signoff run signoff/shrx.toml --release` passed on the routed database of run r10
+(SIGNOFF PASS, 29 checks passed, recorded in `runs/r10_clean_run.rst`). The five rows of
+the project's own listed above stand open in `signoff/pending` and are the known
+limitations of version 1.0 (the reference-model misses T1, T4, T5 and T9, and five
+mutants that the bench does not catch). The release contains the RTL, the flow that
+rebuilds the block with `make signoff`, the hand-off views that `make views` writes and
+the integration notes.
+
+A clean rebuild of release 1.0 did not repeat r10. A fresh clone of 0df65f3 with an empty
+`build/`, on another machine of the same kind with the flow's 8 cores, matched r10 through
+the tree and global routing, but its ECO stage read worst slack -5.62 ps (setup) and
++5.03 ps (hold) where r10 read -5.18 and +4.36, mended the same 17 slew nets differently
+(5 split, 8 sized, 4 buffered, against 8, 7 and 3), and its detailed routing went from
+787 to 90 violations and then stopped:
+
+```
+[ERROR DRT-1231] Pin u_mimo_update.correlation\[0\]\[36\]$_DFF_P_/SE does not have access point
+Error: eco.tcl, 169 DRT-1231
+```
+
+No sign-off ran on that rebuild. Release 1.0's sign-off therefore rests on one run, and
+its margins (setup +4.1 ps, hold +0.8 ps at FF into a ring macro's write data) are smaller
+than the movement between the two builds. Release 1.0.1, in work, makes the ECO stage
+robust and gives the margins room; until it lands, release 1.0 stands on r10 alone.
 
 ## Building
 
