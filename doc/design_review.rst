@@ -274,7 +274,7 @@ do not exist yet are marked planned.
        19 times in 4,000 words at 4 with the same payload on two tributaries.
      - medium
      - ``collapse_window`` of at least 4 in operation, and the payload assumption,
-       in the specification. The interface notes do not carry it yet (open).
+       in the specification and in the interface notes, section Register ring.
      - model check T8 on two channels: 20 and 18 reloads in 4,000 words with the
        same payload at ``collapse_window`` 4, each after a window in which a pair
        agrees at ``fec_data``, with complex Y, count 0 and the complement rows after

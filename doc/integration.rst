@@ -17,9 +17,9 @@ Hand-off views
 
 ``make views`` writes the views from the routed database into ``build/views/``,
 and ``make views-check`` loads each of them in a fresh tool session and writes
-``build/views/check/summary.txt``. The view scripts in their present form have
-been run only on a placed database, which has no wires to extract, so the SPEF
-files, the timing models and the full check wait for the final routed run.
+``build/views/check/summary.txt``. In run r10, the run of release 1.0, every view
+below was written from the routed database and each loaded in a fresh tool
+session (VIEWS CHECK PASS).
 
 .. list-table::
    :header-rows: 1

@@ -408,7 +408,8 @@ holds its own copy of the settings, and the tone domain holds none.
      - [7:0]
      - 0x08
      - MIMO update
-     - collapse guard window in units of 16 paired words, 0 stops the guard
+     - collapse guard window in units of 16 paired words, 0 stops the guard; at
+       least 4 in operation (see below)
    * - 13
      - ``null_words``
      - [7:0]
@@ -444,6 +445,22 @@ holds its own copy of the settings, and the tone domain holds none.
 Every register is used in the dsp domain. Bits outside the used field are
 ignored there. The limits on the steps are given in the specification, section
 Step sizes.
+
+Two operating conditions come with the collapse guard (specification, section
+MIMO filter and update):
+
+* ``collapse_window`` must be at least 4 in operation. Two independent
+  tributaries agree over a window of ``16 * collapse_window`` words by chance, so
+  at 1 the guard reloads the MIMO now and then on a converged channel (the
+  reference model gave 4 reloads in 400,000 words); at 4 that practically never
+  happens. The reset value is 8. Values of 1 to 3 serve only short test runs.
+* The guard assumes that the four tributaries carry independent payloads. Two
+  tributaries with the same payload agree in every window, and the block then
+  reloads again and again (19 reloads in 4,000 words at ``collapse_window`` 4 in
+  the reference model, model check T8). A link that sends the same data on two
+  tributaries, such as a test pattern on both polarizations, must stop the guard
+  with ``adapt_enable`` bit 5 or ``collapse_window`` 0, or scramble the
+  tributaries apart.
 
 A write takes effect as follows. Let ``E`` be the ``cfg_clk`` edge that samples
 an update.
