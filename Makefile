@@ -13,7 +13,7 @@ SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early check-floorplan-fails picture ci signoff views own-checks macro-view unit-sizes
+.PHONY: help cases model-check bench function early check-floorplan-fails eco-route-test picture ci signoff views own-checks macro-view unit-sizes
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -61,10 +61,24 @@ check-floorplan-fails: place
 	  grep -q "^FAIL  utilization" build/check_floorplan_$$scale.log || exit 1; \
 	done
 
+# ECO ROUTING RETRIES
+# The retry loop of the ECO's routing with a stand-in router, on the placed database; then on a copy of the
+# step that never retries, where the test must fail.
+ECO_ROUTE_TEST = openroad -exit -no_splash -threads 1 tests/eco/route_retry.tcl
+eco-route-test: place
+	ECO_TEST_ODB=$(PLACED_ODB) $(ECO_ROUTE_TEST) > build/eco_route_test.log 2>&1 || true
+	grep -q "^ECO ROUTE TEST PASS" build/eco_route_test.log || { tail -20 build/eco_route_test.log; exit 1; }
+	sed 's/if {!$$failed} {/if {1} {/' flow/eco_route.tcl > build/eco_route_never_retries.tcl
+	! grep -q 'if {!$$failed}' build/eco_route_never_retries.tcl
+	ECO_TEST_ODB=$(PLACED_ODB) ECO_ROUTE_SCRIPT=build/eco_route_never_retries.tcl $(ECO_ROUTE_TEST) \
+		> build/eco_route_test_bad.log 2>&1 || true
+	grep -q "^ECO ROUTE TEST FAILED" build/eco_route_test_bad.log
+	@echo "eco-route-test: the retries behave, and the test failed on a step that never retries"
+
 picture: place
 	openroad -python -exit scripts/layout_picture.py --odb $(PLACED_ODB) --out build/place.png
 
-ci: function place check-floorplan check-floorplan-fails early
+ci: function place check-floorplan check-floorplan-fails early eco-route-test
 
 # HAND-OFF VIEWS
 # The parasitics and timing model of each corner are written in a session of their own, since with both corners

@@ -93,13 +93,28 @@ repair_slew_on_extraction $slew_target $split_loads $split_group
 set_case_analysis 0 [get_ports test_mode]
 
 # TIMING REPAIR
-# The ECO mends misses alone, with a setup margin of 5 ps, so that a clean database is written back nearly
-# unchanged: every rerouted net is a risk for the router (DRT-1231 on an untouched pin in this run's first
-# try). The flow read +1.3 ps at SS on run r08's routed database where sign-off read -2.7 ps, on a path from
-# data_in[27], whose budget counts from the registers' mean clock arrival.
-repair_timing -setup -setup_margin 5 -verbose
+# The ECO mends misses and near misses: setup to 10 ps and hold to 5 ps above zero on the routed extraction.
+# Two builds of the same inputs read the routed slack about half a picosecond apart at the ECO's start and
+# repaired differently after it, and run r10, with this step aiming at 5 and 0, signed off at +4.1 ps setup
+# and +0.8 ps hold. The ring macros have a typical view only, and their write data held the worst hold
+# (tone_entry[58] into u_ring_a.bank[0], 0.8 ps at FF): the paths into them get 10 ps more hold uncertainty
+# at the macros' clock pins than the clocks have, for this repair alone, so they are held to 15 ps. The
+# tree and the repairs before routing are left as they were, so the insertion and skew stay. Every rerouted
+# net is a risk for the router, so the repair stays with the few endpoints below those aims: on r10's routed
+# database it found 3 setup endpoints (3 cells moved to a faster threshold voltage) and 7 hold endpoints, all
+# at ring macro pins (7 delay cells).
+set ring_macros [get_cells -filter "ref_name == fakeregfile_128x64"]
+set ring_macro_clock_pins [concat [get_pins -of_objects $ring_macros -filter "name == wclk"] \
+  [get_pins -of_objects $ring_macros -filter "name == rclk"]]
+if {[llength $ring_macro_clock_pins] != 32} {
+  error "ECO expected 32 ring macro clock pins, found [llength $ring_macro_clock_pins]"
+}
+repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+set_clock_uncertainty -hold 20 $ring_macro_clock_pins
+repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
+report_checks -path_delay min -to [get_pins -of_objects $ring_macros -filter "direction == input"] -format end \
+  -group_path_count 5
 
 # SHIFT HOLD
 # The flow constraints time the functional mode with scan_en free, and a miss at a scan output shows only with
@@ -128,14 +143,23 @@ proc unchanged {inst} {
   return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
+source $::env(FLOW_DIR)/eco_route.tcl
 set held {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[unchanged $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  } else {
+    lappend changed $inst
   }
 }
+pad_changed_cells $changed 1
 detailed_placement
+pad_changed_cells $changed 0
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -165,7 +189,8 @@ foreach net $changed_nets {
 puts "Rerouting [llength $changed_nets] nets"
 global_route -end_incremental
 if {[llength $changed_nets]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_eco_nets {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} \
+    $route_tries $route_reach
 }
 
 # PORT NETS

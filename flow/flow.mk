@@ -22,7 +22,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # STAGE INPUTS
 # Each stage lists only what it reads itself, and the stamp of the stage before it. The settings of the
 # ORFS command line count as an input of synthesis.
-FLOW_SETTINGS = cores=$(FLOW_CORES) dont_use=$(FLOW_DONT_USE) rtl=$(FLOW_RTL)
+# The tools' own versions count too, so that another OpenROAD or Yosys rebuilds from synthesis on.
+FLOW_TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null | head -1)
+FLOW_SETTINGS = cores=$(FLOW_CORES) dont_use=$(FLOW_DONT_USE) rtl=$(FLOW_RTL) tools=$(FLOW_TOOLS)
 SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.tcl flow/synth_map.tcl flow/parasitics.tcl \
 	$(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha flow/floorplan.mk flow/floorplan.py flow/pdn.tcl flow/scan.tcl \
@@ -33,7 +35,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk $(wildcard flow/hooks/*ct
 	flow/hooks/port_buffers.tcl flow/hooks/late_leaves.tcl flow/shift_hold.tcl flow/port_hold.tcl \
 	$(sort $(wildcard flow/constraints/*.sdc))
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route.mk $(wildcard flow/hooks/*route*.tcl)
-ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/port_hold.tcl flow/port_nets.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/port_hold.tcl flow/port_nets.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
