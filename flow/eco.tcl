@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The step runs twice (see flow/flow.mk): on the routed database, and again on its own result with a new
+# extraction, so that the second pass sees the wires of every net that the first one moved or added.
+# ECO_INPUT names the database and its extraction, ECO_OUTPUT the result.
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+puts "ECO pass on $::env(ECO_INPUT) to $::env(ECO_OUTPUT)"
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # One set of extraction rules serves the slow and the fast corner.
 proc read_extraction {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
   }
 }
 read_extraction
@@ -189,7 +193,7 @@ foreach net $changed_nets {
 puts "Rerouting [llength $changed_nets] nets"
 global_route -end_incremental
 if {[llength $changed_nets]} {
-  route_eco_nets {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} \
+  route_eco_nets {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1} \
     $route_tries $route_reach
 }
 
@@ -200,5 +204,5 @@ source $::env(FLOW_DIR)/port_nets.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

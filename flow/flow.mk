@@ -124,17 +124,26 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1
 
 # ECO ON THE ROUTED DATABASE
 # Timing repair against the routed database's own extraction, which is written in a session of its own,
-# and incremental routing of the changed nets. The ORFS run target does not pass openroad's status on, so
+# and incremental routing of the changed nets. The ECO runs twice: the first pass moves clock buffers out of
+# the macro channels, mends slew and repairs timing, but times the nets that it moves or adds on their old
+# wires or none; the second pass repairs what the new extraction of the first one's result still shows. In
+# a trial on run r10's routed database one pass left 3.9 ps of hold at FF where it had aimed at 5, and 5.1 ps
+# into a ring macro where it had aimed at 15. The ORFS run target does not pass openroad's status on, so
 # each step is judged by its output.
+define eco_pass
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract ECO_INPUT=$(1)
+	test -f $(FLOW_RESULTS)/$(1).spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2)
+	test -f $(FLOW_RESULTS)/$(2).odb -a -f $(FLOW_RESULTS)/$(2).sdc
+	! grep -E "^\[ERROR" $(FLOW_LOGS)/$(3).log
+endef
+
 eco: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_input.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	test -f $(FLOW_RESULTS)/5_4_eco_input.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	test -f $@ -a -f $(FLOW_RESULTS)/5_route.sdc
-	! grep -E "^\[ERROR" $(FLOW_LOGS)/5_5_eco.log
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco*
+	$(call eco_pass,5_3_fillcell,5_4_eco_first,5_4_eco_first)
+	$(call eco_pass,5_4_eco_first,5_route,5_5_eco_second)
 
 # FINISHING
 final: $(FLOW_RESULTS)/6_final.odb
