@@ -183,7 +183,8 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-set changed_nets [lsort -unique $changed_nets]
+# By name, so that the order does not follow the handles' memory addresses
+set changed_nets [lmap name [lsort -unique [lmap net $changed_nets {$net getName}]] {$block findNet $name}]
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -80,7 +80,8 @@ proc eco_nets_near {pins reach} {
       }
     }
   }
-  return [lsort -unique $nets]
+  # By name, so that the order does not follow the handles' memory addresses
+  return [lmap name [lsort -unique [lmap net $nets {$net getName}]] {$block findNet $name}]
 }
 
 proc eco_destroy_wires {nets} {

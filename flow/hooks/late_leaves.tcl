@@ -122,7 +122,11 @@ foreach inst [$late_leaf_block getInsts] {
 
 set late_leaf_moved 0
 set late_leaf_repeaters 0
-foreach root [lsort -unique $late_leaf_roots] {
+# The trees are taken in the order of their root nets' names. Sorting the database handles themselves, as
+# before, ordered them by memory address, which changed from run to run: run r11's first try processed the
+# same leaves in another order than r10 and wrote another tree database.
+foreach root_name [lsort -unique [lmap root $late_leaf_roots {$root getName}]] {
+  set root [$late_leaf_block findNet $root_name]
   lassign [late_leaf_tree $root] leaves nets
   if {[llength $leaves] < 3} {
     continue
