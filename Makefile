@@ -68,8 +68,9 @@ ECO_ROUTE_TEST = openroad -exit -no_splash -threads 1 tests/eco/route_retry.tcl
 eco-route-test: place
 	ECO_TEST_ODB=$(PLACED_ODB) $(ECO_ROUTE_TEST) > build/eco_route_test.log 2>&1 || true
 	grep -q "^ECO ROUTE TEST PASS" build/eco_route_test.log || { tail -20 build/eco_route_test.log; exit 1; }
-	sed 's/if {!$$failed} {/if {1} {/' flow/eco_route.tcl > build/eco_route_never_retries.tcl
-	! grep -q 'if {!$$failed}' build/eco_route_never_retries.tcl
+	sed 's/for {set try 1} {$$try <= $$tries + 1} {incr try}/for {set try 1} {$$try <= 1} {incr try}/' \
+		flow/eco_route.tcl > build/eco_route_never_retries.tcl
+	! cmp -s flow/eco_route.tcl build/eco_route_never_retries.tcl
 	ECO_TEST_ODB=$(PLACED_ODB) ECO_ROUTE_SCRIPT=build/eco_route_never_retries.tcl $(ECO_ROUTE_TEST) \
 		> build/eco_route_test_bad.log 2>&1 || true
 	grep -q "^ECO ROUTE TEST FAILED" build/eco_route_test_bad.log

@@ -196,6 +196,8 @@ global_route -end_incremental
 if {[llength $changed_nets]} {
   route_eco_nets {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1} \
     $route_tries $route_reach
+} else {
+  puts "ECO ROUTE nothing to route"
 }
 
 # PORT NETS

@@ -8,10 +8,16 @@
 #    that no such cell abuts a kept cell and takes the access of its pins;
 #  - the router runs up to route_tries times. When it stops on pins without an access point, the wires of
 #    those pins' nets, and of the nets of every cell within route_reach of them, are destroyed, and the
-#    router runs again on the new set. A stop on anything else, or on the last try, fails the step with
-#    the pins' names.
+#    router runs again on the new set;
+#  - the router stops so inside a routing window whose box holds part of a pin but none of its access
+#    points, in its second optimization iteration, on nets that the ECO did not touch. In run r11 the
+#    first pass stopped so on two tries, each on another pin (u_tone_condition.square_carry_reg[9] SI,
+#    then u_mimo_filter.lane[3].u_lane.replica[125] D). After route_tries such stops the wires of every
+#    signal net are destroyed, the routing guides and the clock wires kept, and the router routes them
+#    all once more, as a stage's first detailed routing does (about 45 minutes);
+#  - a stop on anything else, or on pins without access after that, fails the step with the pins' names.
 
-set route_tries 3
+set route_tries 2
 set route_reach 0.5
 
 # The database instance that a router message names; the router prints the database's own name, which
@@ -106,25 +112,52 @@ proc pad_changed_cells {insts pad} {
 
 # The router on the torn-up nets, with retries as described above. route_command is the router call.
 proc route_eco_nets {route_command tries reach} {
-  for {set try 1} {$try <= $tries} {incr try} {
+  # What the last stop led to, for the record and the test
+  set ::eco_route_last ""
+  for {set try 1} {$try <= $tries + 1} {incr try} {
     utl::teeStringBegin
     set failed [catch {uplevel #0 $route_command} message]
     set text [utl::teeStringEnd]
-    if {!$failed} {
+    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+    set left [expr {[llength $counts] ? [lindex $counts end] : -1}]
+    if {!$failed && $left < 0} {
+      error "ECO ROUTE the router printed no violation count on try $try"
+    }
+    if {!$failed && $left == 0} {
       puts "ECO ROUTE routed on try $try"
       return $try
     }
-    set pins [eco_pins_without_access $text]
-    if {![llength $pins]} {
-      error "ECO ROUTE the router stopped on try $try: $message"
+    if {!$failed} {
+      # The router ended without a stop but left violations (run r11: 163, unchanged over 58 iterations,
+      # after two local tear-ups). Only the reroute of every signal net is left to try.
+      set pins {}
+      set names "$left violations left"
+      if {$try > $tries} {
+        error "ECO ROUTE $left violations left after a reroute of every signal net"
+      }
+      set try $tries
+    } else {
+      set pins [eco_pins_without_access $text]
+      if {![llength $pins]} {
+        error "ECO ROUTE the router stopped on try $try: $message"
+      }
+      set names [join [lmap pair $pins {join $pair /}] ", "]
     }
-    set names [join [lmap pair $pins {join $pair /}] ", "]
-    if {$try == $tries} {
-      error "ECO ROUTE pins without an access point after $tries tries: $names"
+    if {$try > $tries} {
+      error "ECO ROUTE pins without an access point after $tries tries and a reroute of every signal net: $names"
     }
-    set nets [eco_nets_near $pins $reach]
-    set destroyed [eco_destroy_wires $nets]
-    puts "ECO ROUTE try $try stopped on pins without an access point: $names;\
-      [llength $nets] nets within $reach um, $destroyed of them with wires, torn up for try [expr {$try + 1}]"
+    if {$try < $tries} {
+      set nets [eco_nets_near $pins $reach]
+      set destroyed [eco_destroy_wires $nets]
+      set ::eco_route_last "local tear-up of [llength $nets] nets"
+      puts "ECO ROUTE try $try stopped on pins without an access point: $names;\
+        [llength $nets] nets within $reach um, $destroyed of them with wires, torn up for try [expr {$try + 1}]"
+    } else {
+      set nets [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]}}]
+      set destroyed [eco_destroy_wires $nets]
+      set ::eco_route_last "tear-up of all [llength $nets] signal nets"
+      puts "ECO ROUTE try $try ended with $names; the wires of all\
+        [llength $nets] signal nets ($destroyed with wires) torn up for try [expr {$try + 1}], guides and clock wires kept"
+    }
   }
 }

@@ -129,13 +129,15 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1
 # wires or none; the second pass repairs what the new extraction of the first one's result still shows. In
 # a trial on run r10's routed database one pass left 3.9 ps of hold at FF where it had aimed at 5, and 5.1 ps
 # into a ring macro where it had aimed at 15. The ORFS run target does not pass openroad's status on, so
-# each step is judged by its output.
+# each step is judged by its output: the router's stops on pins without an access point (DRT-1231) are
+# handled by the step (flow/eco_route.tcl), which must then report a routed database.
 define eco_pass
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract ECO_INPUT=$(1)
 	test -f $(FLOW_RESULTS)/$(1).spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2)
 	test -f $(FLOW_RESULTS)/$(2).odb -a -f $(FLOW_RESULTS)/$(2).sdc
-	! grep -E "^\[ERROR" $(FLOW_LOGS)/$(3).log
+	grep -q -E "^ECO ROUTE (routed on try|nothing to route)" $(FLOW_LOGS)/$(3).log
+	! grep -E "^\[ERROR" $(FLOW_LOGS)/$(3).log | grep -v "^\[ERROR DRT-1231\]"
 endef
 
 eco: $(FLOW_RESULTS)/5_route.odb
