@@ -14,8 +14,9 @@ The block is **signed off**: run r10 (`runs/r10_clean_run.rst`), one uninterrupt
 `make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`, ended with
 SIGNOFF PASS, every project check passed on the same routed database, and
 `signoff run signoff/shrx.toml --release` passed on it too. Every figure below comes
-from that run. A clean rebuild of the same commit stopped in the ECO stage and did not
-repeat r10 (see Release 1.0). Five rows of the project's own stand open in `signoff/pending`: four
+from that run. Its sign-off has not been repeated: a clean rebuild of the same commit on
+another machine stopped in the ECO stage (see Release 1.0), and so did run r11, the
+rebuild of release 1.0.1 on this machine (see Release 1.0.1, in work). Five rows of the project's own stand open in `signoff/pending`: four
 reference-model checks of the third review and five mutant survivors (see below).
 
 ## Targets and measured results
@@ -75,8 +76,12 @@ Closed:
   `doc/integration.rst` with the measured clock, supply and chain figures of r10.
 
 Open:
-- Reproducibility: a clean rebuild of release 1.0 stopped in the ECO's detailed routing
-  (DRT-1231, see Release 1.0), so the sign-off of r10 has not been repeated.
+- Reproducibility (`rebuild` in `signoff/pending`): a clean rebuild of release 1.0
+  stopped in the ECO's detailed routing (DRT-1231), and run r11 of release 1.0.1
+  stopped there too, so the sign-off of r10 has not been repeated and release 1.0.1 is
+  not signed off. The ECO's routing now ends, after two local tear-ups, in a reroute of
+  every signal net; on a copy of r11's database that reroute routed clean (0 violations,
+  48 minutes), but it has not yet been through a whole run.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reference-model misses of the third review: acquisition after exactly 576 words in
@@ -88,8 +93,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   each in the bench's own RTL simulation, but the mutants check simulates a
   flattened netlist without assertions, and none of them reaches a port.
 
-Noted, not failing: hold at FF is met by 0.8 ps on a path into a macro, whose view
-is typical only, and the sign-off DRC deck covers 66 of the die's 330 windows.
+Noted, not failing: in r10, hold at FF is met by 0.8 ps on a path into a macro, whose
+view is typical only (the ECO of release 1.0.1 aims higher, see below), and the
+sign-off DRC deck covers 66 of the die's 330 windows.
 
 ## RTL freeze
 
@@ -98,6 +104,32 @@ for failing checks: the reference model's spurious lock of the decision-directed
 MIMO start (53 of 100 random channels above 1% without the blind phase) and the AGC
 step that rounds to zero at large `agc_shift`. Synthesis of the assertion-only
 changes of that commit is unchanged.
+
+## Release 1.0.1 (in work, not signed off)
+
+Release 1.0.1 is to make the rebuild of the block repeatable and give its margins room.
+What the flow has gained since release 1.0 (commits 24327ae to 13ed045; record in
+`runs/r11_release_run.rst`):
+
+- Where two builds part: on this machine, builds of the same inputs gave byte-identical
+  databases through synthesis, floorplan and placement. The tree differed when the
+  late-leaf pass took the clock trees in the order of their database handles' memory
+  addresses; it now takes them by name, after which two builds gave identical tree
+  databases. Global routing still writes slightly different databases from equal inputs
+  (logs, DEF, guides and access points equal), inside the tool. Detailed routing of r10's
+  own global-route database gave r10's result again, byte for byte.
+- The ECO runs in two passes, the second on a new extraction of the first one's result,
+  aims at 10 ps of setup and 5 ps of hold, and at 15 ps into the ring macros, pads its
+  changed cells by a site, and retries its routing (see Open). On a copy of r10's
+  routed database the two passes gave +10.2 ps setup and +5.5 ps hold at FF in
+  `signoff run --only slack,electrical,clocks` (all three passed), against +4.1 and +0.8
+  in r10's full sign-off.
+
+Run r11, one `make signoff` of commit df4f214 from a clean clone, routed the block
+without violations and stopped in the ECO's first pass: the router stopped twice on
+untouched pins without an access point (DRT-1231) and then left 163 violations. No
+sign-off, project check or view ran on it, so release 1.0.1 has no figures of its own
+yet and is not released.
 
 ## Release 1.0
 
@@ -125,8 +157,8 @@ Error: eco.tcl, 169 DRT-1231
 
 No sign-off ran on that rebuild. Release 1.0's sign-off therefore rests on one run, and
 its margins (setup +4.1 ps, hold +0.8 ps at FF into a ring macro's write data) are smaller
-than the movement between the two builds. Release 1.0.1, in work, makes the ECO stage
-robust and gives the margins room; until it lands, release 1.0 stands on r10 alone.
+than the movement between the two builds. Until release 1.0.1 is signed off, release
+1.0 stands on r10 alone.
 
 ## Building
 
@@ -144,6 +176,7 @@ and Python 3.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the mode SDCs in `build/views/` |
 | `make testmode-sim`, `make scan-sim`, `make four-state` | the project's own netlist and reset simulations |
 | `make clock-tree-report`, `make idle-power` | skew, insertion and idle power |
+| `make eco-route-test` | the ECO routing's retries with a stand-in router (part of `make ci`) |
 | `make unit-sizes` | synthesis with each unit kept, for the plan's size table |
 | `make views-check` | loads each hand-off view in a fresh tool session |
 | `make keep-run RUN=rNN` | copies the routed database, netlist, SPEF and GDS of a run to `build/runs/` |
