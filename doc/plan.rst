@@ -456,3 +456,67 @@ which halves the step and widens the margin to the step limit.
 The MIMO step limit in the specification (section Step sizes) scales with
 ``UPDATE_SAMPLES``, so each doubling of the parameter needs ``mimo_shift`` one
 step higher to keep the same margin.
+
+Release 1.1 functional ECO
+--------------------------
+
+Release 1.1 adds the rounding of the MIMO update and the dead band of the gain
+loop (specification, sections MIMO filter and update and Tone conditioning). A chip
+team that holds a signed-off block makes such changes as a functional ECO, so we
+keep release 1.0's RTL, flow scripts and sign-off configuration as they are, and
+make 1.1 from 1.0's routed database.
+
+RTL changes
+~~~~~~~~~~~
+
+Both changes sit in the last stage of their loops, so neither loop gets longer.
+The slacks below are from run r10's routed database at the slow corner, read with
+the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Change
+     - Logic
+     - Released slack (ps)
+   * - update rounding
+     - A round bit for each of the 16 step entries, bit ``s - 1`` of ``x <<< 8``,
+       is taken from the step's shifter into a new register in cycle ``m + 5``
+       and enters the saturating accumulate of cycle ``m + 6`` as its carry. The
+       step registers keep their values.
+     - step registers 45.4, accumulators 50.6
+   * - dead band
+     - Two compares of the power error against ``+-(agc_target <<< 3)`` beside
+       the gain step's shifter force the step to 0. No register is added.
+     - gain step register 72.9
+
+An incrementer after the step's shifter would add no register, but a carry chain
+of 24 bits does not fit in the 45 ps of the step stage. The 16 round-bit registers
+are scan flops and join the scan chain that holds the step registers, next to
+them, so the chain count and the scan ports stay as they are.
+
+ECO steps
+~~~~~~~~~
+
+The patched RTL, model, cases and testbench live in ``eco/`` as patches that make
+applies to a copy of the sources in ``build/``. The ECO stage starts from the routed
+database that make builds from release 1.0:
+
+* Synthesize the patched RTL with the flow's own synthesis script and settings.
+* Compare the released and the patched netlists register by register, and take the
+  fan-in cones of the registers whose next-state function changed.
+* Remove the released cones' gates that nothing else reads, insert the new cones,
+  and connect them to the unchanged nets by name.
+* Place the new cells in free sites with every unchanged cell locked, swap the new
+  registers to scan flops, stitch them into the chain and hang their clock pins on
+  the leaf net that clocks the step register of their entry.
+* Route the touched nets incrementally, fill and extract, then repair setup, hold
+  and slew on the touched nets only, with the released margins (hold at the fast
+  corner into the ring macros included).
+
+The sign-off configuration of 1.1 holds the released database as the start of its
+frozen table: ports, pins, pin order, outline and the placement of unchanged cells
+stay as they were, and the clock tree keeps its cells and places. The removed
+gates and the new round-bit registers (sinks added to the tree) are listed as
+exceptions with their reason.

@@ -14,6 +14,11 @@ testbench follow. The port-level behaviour is also collected in the SHRX interfa
 notes. Where the architecture plan and this document differ, this document is the
 one that was built.
 
+This text describes release 1.1. It differs from release 1.0 in two places, the
+rounding of the MIMO update and the dead band of the gain loop, and each of them
+says what 1.0 does. Release 1.0 is kept as it was built, and 1.1 is made from its
+routed database by a functional ECO.
+
 Clocks and domains
 ------------------
 
@@ -205,11 +210,13 @@ samples of each tone copy.
 
       T = sat8((C * G + 128) >>> 8)
 
-* The gain follows the power of both copies, with a step of at least one::
+* The gain follows the power of both copies, with a step of at least one outside a
+  dead band about the target::
 
       P_T = TA.I^2 + TA.Q^2 + TB.I^2 + TB.Q^2            (16-bit unsigned)
       E   = (agc_target <<< 6) - P_T                     (17-bit signed)
-      K   = (E > 0 and (E >>> agc_shift) == 0) ? 1 : (E >>> agc_shift)
+      B   = 8 * |E| < (agc_target <<< 6)                  (dead band)
+      K   = B ? 0 : (E > 0 and (E >>> agc_shift) == 0) ? 1 : (E >>> agc_shift)
       if ok and agc_enable:  G <= satu10(G + K)
 
 ``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat10``
@@ -221,9 +228,21 @@ A gain of 0 gives ``T = 0`` and ``P_T = 0``, so ``E`` is the whole target. Witho
 the least step, ``E >>> agc_shift`` would be 0 for ``agc_shift`` of 13 or more at the
 default target, and the gain would stay at 0. A positive ``E`` therefore always
 moves the gain up by at least one. A negative ``E`` needs no such rule, because the
-shift rounds it down to -1 or less. An ``E`` of exactly 0 gives no step. Once
-``|E|`` is below ``2^agc_shift`` the gain steps by one unit in each ok word about its
-target.
+shift rounds it down to -1 or less.
+
+The dead band holds the gain while ``P_T`` is within one eighth of the target
+power, that is while ``-(agc_target <<< 3) < E < (agc_target <<< 3)``. Both ends are
+outside the band, and a target of 0 has no band. A gain of 0 gives ``E`` equal to
+the whole target power, which is outside the band for every target above 0, so
+the least step still lifts a zero gain. One unit of ``G`` moves ``P_T`` by about
+``2 P_T / G``, and the band is ``P_T / 4`` wide, so the gain can rest in it only
+when the settled ``G`` is above 8. A full-scale tone settles at about
+``4 * sqrt(agc_target)``, so at a target of 4 or less it can step across the band
+and the gain then cycles about the target as in release 1.0.
+
+Release 1.0 has no dead band. There ``K`` is the least step or the shifted error
+down to an ``E`` of exactly 0, and once ``|E|`` is below ``2^agc_shift`` the gain
+steps by one unit in each ok word about its target.
 
 The default target of 4096 puts ``|T|`` near 64, which leaves 6 dB of headroom in
 the 8-bit parts. The headroom shrinks as the target rises and is gone at 252
@@ -235,9 +254,9 @@ by 0.1 degree per sample or more, so the whole register range may be used. The
 reset gain of 1/4 brings a tone of about 48 per sample to within 3 dB of the
 default level from the first word.
 
-The correction of a word acts on the gain five words later, so the unit steps near
-the target make the gain cycle about it. After settling, the reference model
-gives (tone in copy A, 25 dB SNR, default target):
+The correction of a word acts on the gain five words later. In release 1.0 the
+unit steps near the target therefore make the gain cycle about it. After settling,
+the reference model gives (tone in copy A, 25 dB SNR, default target):
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +292,9 @@ Timing in dsp cycles, for the word aligned in cycle ``a``:
 * ``T`` holds the word in cycle ``a + 5``. The gain applied to it is the value of
   ``G`` in cycle ``a + 2``. The word's own correction of ``G`` is made at the end
   of cycle ``a + 7``, so it first affects the word aligned in cycle ``a + 6``.
+* The dead band is decided from the word's own ``E`` in the cycle that forms
+  ``K``, so a word in the band makes a correction of 0 at the end of cycle
+  ``a + 7``. The loop keeps its length.
 * ``P_T`` of the word is passed to the LO loop, where it is available in cycle
   ``a + 7``.
 
@@ -378,7 +400,7 @@ measured, which include a link without added noise.
 The update sums over the first ``UPDATE_SAMPLES`` samples of the word::
 
     S(i,j) = sum_{k < UPDATE_SAMPLES} e(i,k) * v(j,k)
-    D(x)   = (x <<< 8) >>> s
+    D(x)   = ((x <<< 8) + r) >>> s        r = s > 0 ? 2^(s - 1) : 0
     C(i,j) <= sat20(C(i,j) + D(S(i,j)))                   (free phase)
 
 The shift ``s`` is ``mimo_shift`` for a decision-directed error and the blind shift
@@ -386,9 +408,18 @@ The shift ``s`` is ``mimo_shift`` for a decision-directed error and the blind sh
 shrink near the solution, so it gets the larger step to acquire, and the
 decision-directed update that follows settles the coefficients with the smaller one.
 
-The shift in ``D`` rounds toward minus infinity. Above a shift of 8 this biases
-every coefficient downward. On an identity channel at ``mimo_shift`` 12 the
-off-diagonal coefficients settle near -22 (1024 = 1.0) in the reference model.
+``D`` rounds to nearest, with halves toward plus infinity, at every shift and in
+every update form below. ``D`` equals ``(x <<< 8) >>> s`` plus bit ``s - 1`` of
+``x <<< 8`` (its sign bit from a shift of 25 on), so the rounding needs no wider
+sum. A shift of 8 or less leaves no fraction, so ``r`` changes ``D`` only above 8.
+From a shift of 24 on, ``D`` is 0 for every sum. The update is
+still made at the end of cycle ``m + 6``, so the coefficient loop keeps its eight
+cycles.
+
+In release 1.0 ``r`` is 0, so ``D`` rounds toward minus infinity. Above a shift of 8
+this biases every coefficient downward, and on an identity channel at
+``mimo_shift`` 12 the off-diagonal coefficients settle near -22 (1024 = 1.0) in the
+reference model.
 
 The quantities of the update have these ranges. ``sat127`` saturates to
 -127..+127, ``sat31`` to -31..+31 and ``sat20`` to -524,287..+524,287. ``sat20`` is
