@@ -11,6 +11,11 @@ simplified model of the update, so each of its cases was measured again in the
 reference model, and the table gives those figures. A T entry that is not fixed in
 the specification or the model is marked open.
 
+A fourth review covered release 1.1, the rounding of the MIMO update and the dead
+band of the gain loop, from the specification and the plan alone, and gave U1 to
+U11. Its reviewer worked the cases by hand arithmetic and a small model of the
+gain loop written from the specification, without the RTL or the reference model.
+
 Severity is high where the block would fail its function, a test or a target in
 normal use, medium where it would fail in some conditions, and low where the
 fault would only weaken a result or hide a fault in simulation.
@@ -314,3 +319,94 @@ do not exist yet are marked planned.
        gain at 1023. Bench ``agc_target_max`` (target 255 by the ring, ``mix_shift``
        9, tone turning 0.1 degree per sample) passes, with ``G`` 180 to 233 and
        ``P_T`` within 0.1% of the target over its last 2,000 cycles
+   * - U1
+     - In the complex phases the step of the XI row is ``D`` of a combined sum. With
+       a blind shift of 9, ``S00`` = 1 and the other sums 0, the step is 1, but 16
+       round bits taken from the free sums give 0, and ``D(1) + D(1)`` = 2 where
+       ``D(2)`` = 1.
+     - high
+     - The RTL chooses the combined sums for the 16 step registers in cycle
+       ``m + 5`` from the phase that the accumulate of ``m + 6`` uses, so each
+       round bit is taken from the step of its entry in the word's own form. The
+       plan now says so.
+     - planned: bench case at a blind shift of 9 or more in both complex phases,
+       compared with the patched model
+   * - U2
+     - Every bench case runs at ``mimo_shift`` 7 and ``blind_step`` 4, and the
+       reset values give a blind shift of 8. Rounding changes ``D`` only above 8,
+       so the cases of 1.0 give the same outputs in 1.1 and a mutant that drops the
+       round bits survives every one.
+     - high
+     - Cases at ``mimo_shift`` 9 and 12 in the free phase, a blind shift of 9 or
+       more, a reload with words in flight at 12, a blind shift of 0 with negative
+       sums, shifts of 24 and 31, and accumulators at +-524,287 with a round bit of
+       1. The 1.1 figure of model check T9 is stated.
+     - planned: release 1.1 bench cases and mutants on the patched RTL
+   * - U3
+     - With an ok word in every cycle, five corrections are in flight when the gain
+       enters the band. At the default target a full-scale tone without noise
+       cycles with ``G`` 29 to 36 about a band of 31 to 34, a target of 8 with the
+       nominal tone 26 to 35, and a target of 5 with a full-scale tone 4 to 14. The
+       claim that the gain rests once ``G`` is above 8 was wrong.
+     - medium
+     - The specification now says that the gain rests reliably where the band spans
+       about five gain units (``G`` of about 40 or more), from a target of about
+       100 at full scale and 14 at the nominal tone, and that it may cycle below.
+     - planned: model check T5 on the patched model at 25 dB SNR, and the figures of
+       the specification's gain table for 1.1
+   * - U4
+     - At a target of 64 and ``E`` = +100, inside the band, the specification still
+       said that a positive ``E`` always moves the gain up.
+     - low
+     - The sentence now says a positive ``E`` outside the band.
+     - this review of the text
+   * - U5
+     - At ``E`` = +512 with a target of 64 the end of the band is outside it, so
+       ``K`` = 1, but the plan did not say that its compares are strict.
+     - low
+     - The plan compares ``P_T`` strictly with ``56 * agc_target`` and
+       ``72 * agc_target``, beside the subtraction that forms ``E``.
+     - planned: bench case that holds ``P_T`` at each end of the band
+   * - U6
+     - The round bit changes the next state of all 320 accumulator bits, the
+       derived rows included, so the ECO replaces the whole accumulate stage, and
+       the slacks quoted for the released placement do not hold for the new cells.
+     - medium
+     - The plan now says that the accumulate stage is replaced whole, that the
+       cone counts are reported before placement and bound the ECO's own targets,
+       and that the slacks after the ECO are read at sign-off.
+     - planned: the ECO's run record
+   * - U7
+     - The plan gave a 24-bit carry chain as the reason against an incrementer, but
+       the round bit is 1 only from a shift of 9 on, where the step is at most 16
+       bits wide.
+     - low
+     - The plan now argues with 16 bits, which still do not fit in the 45 ps of
+       the step stage.
+     - this review of the text
+   * - U8
+     - At a blind shift of 0 (``mimo_shift`` 4, ``blind_step`` 4) and ``x`` = -1,
+       "bit ``s - 1``" is undefined, and a 5-bit index that wraps to 31 picks the
+       sign bit and gives ``D`` = -255 instead of -256.
+     - low
+     - The specification and the plan now say that the round bit is 0 for shifts of
+       8 or less.
+     - planned: bench case at a blind shift of 0 with negative sums
+   * - U9
+     - Sixteen new flops on the chain that holds the step registers make that chain
+       16 flops longer than the others.
+     - low
+     - The plan spreads them over the six dsp chains, three or two to a chain.
+     - planned: scan flush through every chain on the ECO's database
+   * - U10
+     - The frozen table of the plan excepted only the removed gates and the new
+       registers, while the repair on touched nets can resize unchanged drivers.
+     - low
+     - Resized unchanged cells are excepted too, each with its reason.
+     - planned: the ECO's sign-off configuration and its frozen check
+   * - U11
+     - The plan quoted slacks from run r10 while its size section still called r04
+       the last run through routing.
+     - low
+     - The size section now names r10 as the run of release 1.0.
+     - this review of the text

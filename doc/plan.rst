@@ -422,8 +422,9 @@ r06.
 Growth to routing
 ~~~~~~~~~~~~~~~~~
 
-Run r04 is the last one through routing. Its RTL predates the blind MIMO
-acquisition and the least AGC step, which added 479 synthesized cells.
+Release 1.0 was signed off on run r10, with 80,326 synthesized cells and 84,065
+cells after routing. The split below comes from run r04, whose RTL predates the
+blind MIMO acquisition and the least AGC step (479 synthesized cells).
 
 .. list-table:: Run r04, ``UPDATE_SAMPLES`` = 1
    :header-rows: 1
@@ -481,20 +482,28 @@ the functional constraints.
      - Logic
      - Released slack (ps)
    * - update rounding
-     - A round bit for each of the 16 step entries, bit ``s - 1`` of ``x <<< 8``,
-       is taken from the step's shifter into a new register in cycle ``m + 5``
-       and enters the saturating accumulate of cycle ``m + 6`` as its carry. The
-       step registers keep their values.
+     - A round bit for each of the 16 step entries, bit ``s - 1`` of ``x <<< 8``
+       for a shift of 9 or more and 0 below, is taken beside the step's shifter
+       into a new register in cycle ``m + 5`` and enters the saturating
+       accumulate of cycle ``m + 6`` as its carry. The step registers keep their
+       values.
      - step registers 45.4, accumulators 50.6
    * - dead band
-     - Two compares of the power error against ``+-(agc_target <<< 3)`` beside
-       the gain step's shifter force the step to 0. No register is added.
+     - Two strict compares of ``P_T`` against ``56 * agc_target`` and
+       ``72 * agc_target``, beside the subtraction that forms the power error,
+       force the gain step to 0. No register is added.
      - gain step register 72.9
 
-An incrementer after the step's shifter would add no register, but a carry chain
-of 24 bits does not fit in the 45 ps of the step stage. The 16 round-bit registers
-are scan flops and join the scan chain that holds the step registers, next to
-them, so the chain count and the scan ports stay as they are.
+The RTL picks the complex sums for the step registers in cycle ``m + 5`` from the
+phase that the accumulate of ``m + 6`` uses, so each of the 16 step registers
+already holds the step of its entry in the word's own form, and one round bit for
+each covers the free and the complex forms. An incrementer after the step's
+shifter would add no register, but the round bit is 1 only from a shift of 9 on,
+where the step is at most 16 bits wide, and even a 16-bit carry chain does not fit
+in the 45 ps of the step stage. The 16 round-bit registers are scan flops. They
+are spread over the six dsp chains, three or two to a chain at the chains'
+ends, so the chain count and the scan ports stay as they are and no chain grows
+by more than three flops.
 
 ECO steps
 ~~~~~~~~~
@@ -505,7 +514,12 @@ database that make builds from release 1.0:
 
 * Synthesize the patched RTL with the flow's own synthesis script and settings.
 * Compare the released and the patched netlists register by register, and take the
-  fan-in cones of the registers whose next-state function changed.
+  fan-in cones of the registers whose next-state function changed. The round bit
+  changes the next state of every accumulator bit (16 entries of 20 bits, the
+  derived rows included), so the accumulate stage of ``m + 6`` is replaced whole.
+  The stage reports the cones' cell counts before placement, and the ECO's own
+  targets (cells added, removed, moved and resized, nets rerouted) are bounded from
+  those counts in its run record.
 * Remove the released cones' gates that nothing else reads, insert the new cones,
   and connect them to the unchanged nets by name.
 * Place the new cells in free sites with every unchanged cell locked, swap the new
@@ -518,5 +532,7 @@ database that make builds from release 1.0:
 The sign-off configuration of 1.1 holds the released database as the start of its
 frozen table: ports, pins, pin order, outline and the placement of unchanged cells
 stay as they were, and the clock tree keeps its cells and places. The removed
-gates and the new round-bit registers (sinks added to the tree) are listed as
-exceptions with their reason.
+gates, the new round-bit registers (sinks added to the tree) and any unchanged
+cell that the repair resizes are listed as exceptions with their reason. The slacks
+after the ECO are read again at sign-off and kept in the ECO's run record, since
+the figures above hold only for the released placement.

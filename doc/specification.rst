@@ -226,19 +226,28 @@ serves both.
 
 A gain of 0 gives ``T = 0`` and ``P_T = 0``, so ``E`` is the whole target. Without
 the least step, ``E >>> agc_shift`` would be 0 for ``agc_shift`` of 13 or more at the
-default target, and the gain would stay at 0. A positive ``E`` therefore always
-moves the gain up by at least one. A negative ``E`` needs no such rule, because the
-shift rounds it down to -1 or less.
+default target, and the gain would stay at 0. A positive ``E`` outside the dead band
+therefore always moves the gain up by at least one. A negative ``E`` needs no such
+rule, because the shift rounds it down to -1 or less.
 
 The dead band holds the gain while ``P_T`` is within one eighth of the target
-power, that is while ``-(agc_target <<< 3) < E < (agc_target <<< 3)``. Both ends are
-outside the band, and a target of 0 has no band. A gain of 0 gives ``E`` equal to
-the whole target power, which is outside the band for every target above 0, so
-the least step still lifts a zero gain. One unit of ``G`` moves ``P_T`` by about
-``2 P_T / G``, and the band is ``P_T / 4`` wide, so the gain can rest in it only
-when the settled ``G`` is above 8. A full-scale tone settles at about
-``4 * sqrt(agc_target)``, so at a target of 4 or less it can step across the band
-and the gain then cycles about the target as in release 1.0.
+power, that is while ``-(agc_target <<< 3) < E < (agc_target <<< 3)``, or
+``56 * agc_target < P_T < 72 * agc_target``. Both ends are outside the band, and a
+target of 0 has no band. A gain of 0 gives ``E`` equal to the whole target power,
+which is outside the band for every target above 0, so the least step still lifts
+a zero gain.
+
+One unit of ``G`` moves ``P_T`` by about ``2 P_T / G``, and the band is ``P_T / 4``
+wide, so it spans about ``G / 8`` gain units. With an ok word in every cycle, five
+corrections are in flight when the gain enters the band, and the gain comes to rest
+reliably only where the band spans about five units, that is a settled ``G`` of
+about 40 or more. A full-scale tone settles at about ``4 * sqrt(agc_target)`` and
+the nominal tone of 48 at about ``10.6 * sqrt(agc_target)``, so that holds from a
+target of about 100 for a full-scale tone and about 14 for the nominal one. Below
+that the gain may still rest when the tone noise or gaps between ok words slow it,
+and otherwise it cycles about the band, with a smaller swing than in release 1.0.
+At targets of 4 or less the band is narrower than one unit, and the gain cycles
+as in release 1.0.
 
 Release 1.0 has no dead band. There ``K`` is the least step or the shifted error
 down to an ``E`` of exactly 0, and once ``|E|`` is below ``2^agc_shift`` the gain
@@ -409,12 +418,14 @@ shrink near the solution, so it gets the larger step to acquire, and the
 decision-directed update that follows settles the coefficients with the smaller one.
 
 ``D`` rounds to nearest, with halves toward plus infinity, at every shift and in
-every update form below. ``D`` equals ``(x <<< 8) >>> s`` plus bit ``s - 1`` of
-``x <<< 8`` (its sign bit from a shift of 25 on), so the rounding needs no wider
-sum. A shift of 8 or less leaves no fraction, so ``r`` changes ``D`` only above 8.
-From a shift of 24 on, ``D`` is 0 for every sum. The update is
-still made at the end of cycle ``m + 6``, so the coefficient loop keeps its eight
-cycles.
+every update form below. For a shift of 9 or more, ``D`` equals
+``(x <<< 8) >>> s`` plus bit ``s - 1`` of ``x <<< 8`` (its sign bit from a shift of
+25 on), so the rounding needs no wider sum. A shift of 8 or less leaves no
+fraction, so there the round bit is 0 and ``D`` is as in release 1.0. From a shift
+of 24 on, ``D`` is 0 for every sum. Halves toward plus infinity leave a mean error of
++1/4 of a step's least bit at a shift of 9 and +1/32 at 12, against -1/4 and
+-15/32 with the rounding of release 1.0. The update is still made at the end of
+cycle ``m + 6``, so the coefficient loop keeps its eight cycles.
 
 In release 1.0 ``r`` is 0, so ``D`` rounds toward minus infinity. Above a shift of 8
 this biases every coefficient downward, and on an identity channel at
