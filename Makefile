@@ -233,3 +233,6 @@ signoff: views $(MACRO_VIEW)
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
+
+# ECO 1
+include eco/eco1.mk

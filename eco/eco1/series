@@ -1,0 +1,3 @@
+# COPY
+copy-design.patch
+copy-testbench.patch
