@@ -21,15 +21,16 @@ $(ECO1_STAMP): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # PATCHED COPY
-# The copy is built beside its place and moved there only once every patch has applied.
+# The old copy goes first, so that a patch that fails leaves none behind. The new one is built beside its place
+# and moved there once every patch has applied.
 $(ECO1)/design.json: $(ECO1_STAMP)
 	@git diff --quiet HEAD -- $(ECO1_INPUTS) || echo "eco1-copy: uncommitted changes in $(ECO1_INPUTS) are not in the copy"
-	rm -rf $(ECO1).new
+	rm -rf $(ECO1).new $(ECO1)
 	mkdir -p $(ECO1).new
 	git archive HEAD $(ECO1_INPUTS) | tar -x -C $(ECO1).new
 	$(ECO1).new/eco/apply.sh $(ECO1).new $(ECO1).new/eco/eco1
 	if [ -d $(ECO1).new/eco/eco1/cases ]; then cp -r $(ECO1).new/eco/eco1/cases/. $(ECO1).new/tests/cases/; fi
-	rm -rf $(ECO1).new/eco $(ECO1)
+	rm -rf $(ECO1).new/eco
 	mv $(ECO1).new $(ECO1)
 
 eco1-copy: $(ECO1)/design.json
