@@ -24,7 +24,6 @@ $(ECO1_STAMP): FORCE
 # The old copy goes first, so that a patch that fails leaves none behind. The new one is built beside its place
 # and moved there once every patch has applied.
 $(ECO1)/design.json: $(ECO1_STAMP)
-	@git diff --quiet HEAD -- $(ECO1_INPUTS) || echo "eco1-copy: uncommitted changes in $(ECO1_INPUTS) are not in the copy"
 	rm -rf $(ECO1).new $(ECO1)
 	mkdir -p $(ECO1).new
 	git archive HEAD $(ECO1_INPUTS) | tar -x -C $(ECO1).new
@@ -34,6 +33,8 @@ $(ECO1)/design.json: $(ECO1_STAMP)
 	mv $(ECO1).new $(ECO1)
 
 eco1-copy: $(ECO1)/design.json
+	@test -z "$$(git status --porcelain -- $(ECO1_INPUTS))" || \
+		echo "eco1-copy: uncommitted changes in $(ECO1_INPUTS) are not in the copy"
 
 # The copy must stop on a patch that does not apply: here the first patch of the series with one line of its
 # context changed.

@@ -4,7 +4,11 @@ copy-testbench.patch
 
 # MIMO UPDATE ROUNDING
 update-rounding-model.patch
+update-rounding-cases.patch
+update-rounding-design.patch
 
 # AGC DEAD BAND
 agc-dead-band-model.patch
 agc-dead-band-model-check.patch
+agc-dead-band-cases.patch
+agc-dead-band-design.patch

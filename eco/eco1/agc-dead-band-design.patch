@@ -1,0 +1,12 @@
+bench runs: agc_full_scale after agc_target_max
+--- a/design.json
++++ b/design.json
+@@ -52,7 +52,7 @@
+       "+test=span_negative +cases=build/eco1/tests/cases",
+       "+test=tone_split +cases=build/eco1/tests/cases",
+       "+test=mimo_start,mimo_wrong_lock_start,level_low,level_high,update_bias +cases=build/eco1/tests/cases",
+-      "+test=saturation,agc_zero_gain,coefficient_limit,agc_target_max +cases=build/eco1/tests/cases",
++      "+test=saturation,agc_zero_gain,coefficient_limit,agc_target_max,agc_full_scale +cases=build/eco1/tests/cases",
+       "+test=valid_gaps +cases=build/eco1/tests/cases",
+       "+test=test_mode +cases=build/eco1/tests/cases"
+     ]
