@@ -181,6 +181,9 @@ and Python 3.
 | `make views-check` | loads each hand-off view in a fresh tool session |
 | `make keep-run RUN=rNN` | copies the routed database, netlist, SPEF and GDS of a run to `build/runs/` |
 | `make signoff` | full rebuild, `signoff run`, and the project's own checks (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco1-copy` | the sources of release 1.1 in `build/eco1/`: committed files patched by `eco/eco1/series`, with the case files of `eco/eco1/cases` |
+| `make eco1-model-check`, `make eco1-bench` | the model check and lock, design and bench through `signoff/shrx_eco1.toml`, on that copy |
+| `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
