@@ -1,13 +1,15 @@
 cases: agc_full_scale, a full-scale tone at agc_shift 12
 --- a/tests/generate_cases.py
 +++ b/tests/generate_cases.py
-@@ -1067,6 +1067,54 @@
+@@ -1068,6 +1068,57 @@
      return case
  
  
 +# FULL-SCALE TONE
 +# A full-scale tone needs the smallest gain, where one unit of G moves P_T most, so the gain steps by one about
-+# its target. The case must reach the dead band from both sides, hold the gain in it, and step outside it.
++# its target. The case must reach the dead band from both sides, hold the gain in it, and step outside it. The
++# swing of |T| is printed but not judged, because unit steps over the loop delay can carry the gain across the
++# whole band, so the swing depends on the noise.
 +def case_agc_full_scale(update_samples):
 +    case = Case("agc_full_scale", 4000, 444, 2718, 124, update_samples)
 +    case.start(base_registers(data_lookback=10, tone_lookback=7, agc_shift=12))
@@ -53,10 +55,11 @@ cases: agc_full_scale, a full-scale tone at agc_shift 12
 +    case.requirement = requirement
 +    return case
 +
++
  CASES = (
      case_workload,
      case_port_down,
-@@ -1091,6 +1139,7 @@
+@@ -1092,6 +1143,7 @@
      case_coefficient_limit,
      case_agc_target_max,
      case_update_bias,

@@ -1,15 +1,16 @@
 cases: update_bias, an identity channel at mimo_shift 11 with the gain held
 --- a/tests/generate_cases.py
 +++ b/tests/generate_cases.py
-@@ -1031,6 +1031,42 @@
+@@ -1031,6 +1031,43 @@
      return case
  
  
 +# UPDATE ROUNDING
 +# The shift in D is exact up to 8, so only a larger shift shows how the update rounds. A shift that rounds
-+# down drives the off-diagonal coefficients of an identity channel negative, to about -11 at mimo_shift 11 by
-+# the end of the case (-22 at 12 takes longer than a case). The gain is held, so that the rounding alone moves
-+# the outputs, and the blind shift of 9 rounds in both complex phases too.
++# down drives the off-diagonal coefficients of an identity channel negative, to about -10 at mimo_shift 11 by
++# the end of the case (at 12 they still fall after 40,000 words). The gain is held, so that the rounding alone
++# moves the outputs, and the blind shift of 9 rounds in both complex phases too. The coefficients start on the
++# channel, so the complex phases need not meet the length rule of acquisition.
 +UPDATE_BIAS_LIMIT = 4       # off-diagonal mean, 1024 = 1.0
 +
 +
@@ -44,7 +45,7 @@ cases: update_bias, an identity channel at mimo_shift 11 with the gain held
  CASES = (
      case_workload,
      case_port_down,
-@@ -1054,6 +1090,7 @@
+@@ -1054,6 +1091,7 @@
      case_same_payload,
      case_coefficient_limit,
      case_agc_target_max,
