@@ -13,8 +13,8 @@ reference model: no gain step while 8|E| is below the target
              # every agc_shift. A negative one never shifts to 0, because the shift rounds down.
              if step == 0 and difference > 0:
                  step = 1
-+            # Dead band of 1/8 of the target on either side, so that the gain holds near the target
-+            # instead of cycling by unit steps. A gain of 0 lies outside it at every target above 0.
++            # Dead band of 1/8 of the target on either side, against the cycle of unit steps about the
++            # target. A gain of 0 lies outside it at every target above 0, so the least step still acts.
 +            if 8 * abs(difference) < target:
 +                step = 0
              self.gain_step = step
