@@ -12,3 +12,11 @@ agc-dead-band-model.patch
 agc-dead-band-model-check.patch
 agc-dead-band-cases.patch
 agc-dead-band-design.patch
+
+# ROUNDING AT ITS EDGES
+update-rounding-edges-cases.patch
+update-rounding-edges-design.patch
+
+# DEAD BAND ENDS
+agc-dead-band-ends-cases.patch
+agc-dead-band-ends-design.patch
