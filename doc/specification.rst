@@ -264,32 +264,53 @@ reset gain of 1/4 brings a tone of about 48 per sample to within 3 dB of the
 default level from the first word.
 
 The correction of a word acts on the gain five words later. In release 1.0 the
-unit steps near the target therefore make the gain cycle about it. After settling,
-the reference model gives (tone in copy A, 25 dB SNR, default target):
+unit steps near the target therefore make the gain cycle about it, and in 1.1 the
+dead band holds it in most conditions. After settling, the reference model gives
+(tone in copy A, 25 dB SNR, default target, model check T5 on each release's
+model):
 
 .. list-table::
    :header-rows: 1
 
    * - Tone per sample
      - ``agc_shift``
-     - ``G``
-     - ``|T|``
-     - rms deviation of ``|T|``
+     - ``G``, 1.1
+     - ``|T|``, 1.1
+     - rms deviation of ``|T|``, 1.1
+     - ``G``, 1.0
+     - ``|T|``, 1.0
+     - rms deviation of ``|T|``, 1.0
    * - 127 (full scale)
      - 12
+     - 31 to 35
+     - 59 to 71
+     - 2.5%
      - 25 to 40
      - 48 to 83
      - 10.7%
    * - 127
      - 10
+     - 31 to 35
+     - 59 to 71
+     - 2.5%
      - 22 to 39
      - 43 to 81
      - 13.0%
    * - 48 (nominal)
      - 12
+     - 84 to 86
+     - 58 to 69
+     - 2.3%
      - 77 to 93
      - 56 to 72
      - 4.1%
+
+These figures come from one noise sequence. Over 40 noise sequences the release
+1.1 model gave a median of 2.7% at full scale and ``agc_shift`` 12, and 5 of the 40
+exceeded 5% (7.6% at most), because the band spans only about four gain units at
+``G`` near 32 and unit steps in flight can carry the gain across it. At
+``agc_shift`` 10 the median was 3.8% and 18 of 40 exceeded 5%. The nominal tone gave
+2.1 to 2.3%. The stability limits under Step sizes are the same in both releases.
 
 The tone noise alone accounts for about 2.5%. The mixer output, and so the MIMO
 input level, follows ``|T|`` by the same ratio.
@@ -428,9 +449,10 @@ of 24 on, ``D`` is 0 for every sum. Halves toward plus infinity leave a mean err
 cycle ``m + 6``, so the coefficient loop keeps its eight cycles.
 
 In release 1.0 ``r`` is 0, so ``D`` rounds toward minus infinity. Above a shift of 8
-this biases every coefficient downward, and on an identity channel at
-``mimo_shift`` 12 the off-diagonal coefficients settle near -22 (1024 = 1.0) in the
-reference model.
+this biases every coefficient downward. On an identity channel at ``mimo_shift`` 12
+the reference model settles the off-diagonal coefficients near -22 (1024 = 1.0)
+with the rounding of 1.0 and near +0.6 with that of 1.1 (model check T9 on each
+release's model, words 20,001 to 40,000).
 
 The quantities of the update have these ranges. ``sat127`` saturates to
 -127..+127, ``sat31`` to -31..+31 and ``sat20`` to -524,287..+524,287. ``sat20`` is
@@ -586,7 +608,7 @@ channel), at 2 about every 10^10 and at 4 practically never. In operation
 ``collapse_window`` must therefore be at least 4. The testbench cases use 2, which
 their length allows. The guard assumes that the tributaries carry independent data.
 Two tributaries with the same payload agree in every window, and the reference model
-then reloads 19 times in 4,000 words at ``collapse_window`` 4.
+then reloads 31 times in 4,000 words at ``collapse_window`` 4 (19 in release 1.0).
 
 The guard is still needed with the blind start. In the free phase the four rows
 adapt apart, and a phase step of 45 degrees on a converged channel can move XI and
