@@ -6,6 +6,7 @@ include tests/netlist/testmode.mk
 include tests/scan/scan.mk
 include tests/macro/macro.mk
 include tests/power/power.mk
+include eco/eco1/unit.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
