@@ -2,6 +2,9 @@
 copy-design.patch
 copy-testbench.patch
 
+# RTL
+rtl.patch
+
 # MIMO UPDATE ROUNDING
 update-rounding-model.patch
 update-rounding-cases.patch
