@@ -6,7 +6,6 @@ include tests/netlist/testmode.mk
 include tests/scan/scan.mk
 include tests/macro/macro.mk
 include tests/power/power.mk
-include eco/eco1/unit.mk
 
 SIGNOFF_CONFIG = signoff/shrx.toml
 SIGNOFF_CORES = 8
@@ -80,7 +79,7 @@ eco-route-test: place
 picture: place
 	openroad -python -exit scripts/layout_picture.py --odb $(PLACED_ODB) --out build/place.png
 
-ci: function place check-floorplan check-floorplan-fails early eco-route-test
+ci: function place check-floorplan check-floorplan-fails early eco-route-test eco1-ci
 
 # HAND-OFF VIEWS
 # The parasitics and timing model of each corner are written in a session of their own, since with both corners
@@ -237,3 +236,4 @@ signoff: views $(MACRO_VIEW)
 
 # ECO 1
 include eco/eco1.mk
+include eco/eco1/unit.mk

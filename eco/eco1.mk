@@ -13,7 +13,7 @@ ECO1_CONFIG = signoff/shrx_eco1.toml
 ECO1_CASES = $(ECO1)/tests/cases
 ECO1_CASES_DIFF = diff -r -q -x 'floorplan_*'
 
-.PHONY: eco1-copy eco1-copy-fails eco1-model-check eco1-bench eco1-cases eco1-cases-check eco1-cases-check-fails
+.PHONY: eco1-ci eco1-copy eco1-copy-fails eco1-model-check eco1-bench eco1-cases eco1-cases-check eco1-cases-check-fails
 
 $(ECO1_STAMP): FORCE
 	@mkdir -p $(@D)
@@ -88,3 +88,9 @@ eco1-cases-check-fails:
 	! $(ECO1_CASES_DIFF) $(ECO1)/cases_altered $(ECO1)/cases_check > $(ECO1)/cases_altered.log
 	grep -q "workload/expect.hex" $(ECO1)/cases_altered.log
 	@echo "eco1-cases-check-fails: the comparison failed on a changed expected word, as it must"
+
+# CI
+# The ECO's lock, design and bench on the patched copy, the unit checks of its RTL, and the checks of the copy
+# and of its cases, each beside its failing input.
+eco1-ci: eco1-copy-fails eco1-bench eco1-unit eco1-unit-fails eco1-cases-check
+	$(MAKE) --no-print-directory eco1-cases-check-fails

@@ -1,8 +1,7 @@
 # RELEASE 1.1 UNIT CHECK
 # The MIMO update and tone conditioning of the patched RTL, each in its own testbench against the
 # specification's formulas. The update runs at UPDATE_SAMPLES 1 and 4, the widest sums.
-ECO1_BUILD = build/eco1/unit
-ECO1_PATCH = eco/eco1/rtl.patch
+ECO1_BUILD = build/eco1_unit
 ECO1_CORES = 4
 ECO1_MIMO_FILES = rtl/booth_rows.sv rtl/paired_product_rows.sv rtl/carry_save_tree.sv rtl/mimo_update.sv
 ECO1_TONE_FILES = rtl/booth_rows.sv rtl/carry_save_tree.sv rtl/tone_condition.sv
@@ -11,10 +10,10 @@ ECO1_TONE_FILES = rtl/booth_rows.sv rtl/carry_save_tree.sv rtl/tone_condition.sv
 
 ECO1_PATCHED = $(ECO1_BUILD)/patched/stamp
 
-$(ECO1_PATCHED): $(ECO1_PATCH) $(wildcard rtl/*.sv)
+# The RTL of the patched copy, taken again whenever the copy is remade.
+$(ECO1_PATCHED): $(ECO1)/design.json
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r rtl $(@D)/
-	cd $(@D) && patch -s -p1 < $(CURDIR)/$(ECO1_PATCH)
+	cp -r $(ECO1)/rtl $(@D)/
 	touch $@
 
 # $(1) copy of the sources, $(2) testbench, $(3) its top, $(4) files, $(5) parameters
