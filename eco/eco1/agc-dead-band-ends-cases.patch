@@ -1,4 +1,4 @@
-cases: the dead band's ends at targets 1, 4, 5 and 255, and recovery from a zero gain at agc_shift 31
+cases: the dead band's ends at targets 1, 4, 5, 64 and 255, and recovery from a zero gain at agc_shift 31
 --- a/tests/generate_cases.py
 +++ b/tests/generate_cases.py
 @@ -181,6 +181,7 @@
@@ -135,11 +135,11 @@ cases: the dead band's ends at targets 1, 4, 5 and 255, and recovery from a zero
 +    return observe
 +
 +
-+BAND_TARGETS = ((1, 4, 5), (4, 8, 6), (5, 8, 6), (255, 64, 9))     # target, gain, mix_shift
++BAND_TARGETS = ((1, 4, 5), (4, 8, 6), (5, 8, 6), (64, 32, 8), (255, 64, 9))     # target, gain, mix_shift
 +
 +
 +def case_agc_band_ends(update_samples):
-+    case = Case("agc_band_ends", 1800, 644, 1733, 129, update_samples)
++    case = Case("agc_band_ends", 2200, 644, 1733, 129, update_samples)
 +    target, gain, mix_shift = BAND_TARGETS[0]
 +    registers = band_registers(agc_target=target, mix_shift=mix_shift)
 +    case.start(registers)
