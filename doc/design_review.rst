@@ -329,8 +329,9 @@ do not exist yet are marked planned.
        ``m + 5`` from the phase that the accumulate of ``m + 6`` uses, so each
        round bit is taken from the step of its entry in the word's own form. The
        plan now says so.
-     - planned: bench case at a blind shift of 9 or more in both complex phases,
-       compared with the patched model
+     - bench ``update_rounding_blind``: complex X and Y at blind shifts of 9 and
+       11, with 2,454 step entries whose combined sum rounds otherwise than their
+       own sum. It passes on the patched RTL and fails on release 1.0's
    * - U2
      - Every bench case runs at ``mimo_shift`` 7 and ``blind_step`` 4, and the
        reset values give a blind shift of 8. Rounding changes ``D`` only above 8,
@@ -341,7 +342,11 @@ do not exist yet are marked planned.
        more, a reload with words in flight at 12, a blind shift of 0 with negative
        sums, shifts of 24 and 31, and accumulators at +-524,287 with a round bit of
        1. The 1.1 figure of model check T9 is stated.
-     - planned: release 1.1 bench cases and mutants on the patched RTL
+     - bench ``update_rounding_free``, ``update_rounding_blind``,
+       ``update_shift_ends`` and ``update_saturation``, which pass on the patched
+       RTL and fail on release 1.0's (475 to 2,635 expected words differ in each).
+       Mutants on the patched RTL: 26 of 30 and 19 of 20 caught, the five
+       survivors of release 1.0, none of them in a changed unit
    * - U3
      - With an ok word in every cycle, five corrections are in flight when the gain
        enters the band. At the default target a full-scale tone without noise
@@ -366,7 +371,9 @@ do not exist yet are marked planned.
      - low
      - The plan compares ``P_T`` strictly with ``56 * agc_target`` and
        ``72 * agc_target``, beside the subtraction that forms ``E``.
-     - planned: bench case that holds ``P_T`` at each end of the band
+     - bench ``agc_band_ends``: ``P_T`` held at each end of the band and one
+       inside it at targets 1, 4, 5, 64 and 255, a step at every end word and none
+       inside. It passes on the patched RTL and fails on release 1.0's
    * - U6
      - The round bit changes the next state of all 320 accumulator bits, the
        derived rows included, so the ECO replaces the whole accumulate stage, and
@@ -391,7 +398,8 @@ do not exist yet are marked planned.
      - low
      - The specification and the plan now say that the round bit is 0 for shifts of
        8 or less.
-     - planned: bench case at a blind shift of 0 with negative sums
+     - bench ``update_rounding_blind``: 291 complex updates at a blind shift of 0
+       with a negative combined sum. It passes on the patched RTL
    * - U9
      - Sixteen new flops on the chain that holds the step registers make that chain
        16 flops longer than the others.
