@@ -346,7 +346,11 @@ do not exist yet are marked planned.
        ``update_shift_ends`` and ``update_saturation``, which pass on the patched
        RTL and fail on release 1.0's (475 to 2,635 expected words differ in each).
        Mutants on the patched RTL: 26 of 30 and 19 of 20 caught, the five
-       survivors of release 1.0, none of them in a changed unit
+       survivors of release 1.0, none of them in a changed unit. Weak spot: of 21
+       faulty copies of the 1.1 model run against the new cases, every one
+       differed, but three only in a few words (the round bit taken with the shift
+       of ``m + 6``: 19 and 12 words; derived rows from the unrounded rows: 6 and 7;
+       saturation down to -2^19: 3), so a small change of stimulus could lose them
    * - U3
      - With an ok word in every cycle, five corrections are in flight when the gain
        enters the band. At the default target a full-scale tone without noise
