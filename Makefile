@@ -2,6 +2,7 @@ SHELL = /bin/bash
 export TMPDIR = /tmp
 
 include flow/flow.mk
+include eco/eco1_stage.mk
 include tests/netlist/testmode.mk
 include tests/scan/scan.mk
 include tests/macro/macro.mk
