@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The flow's don't-use list, which the flow's stage scripts set and loading a database does not
+set_dont_use $::env(DONT_USE_CELLS)
+
 # HELD LOGIC
 # The repairs may change only the ECO's own cells and nets: every other net is held (dont_touch) for them, and
 # every other cell too, except the loads of touched nets. The resizer stops with an error when it buffers a
@@ -95,33 +98,60 @@ set ring_macro_clock_pins [concat [get_pins -of_objects $ring_macros -filter "na
 if {[llength $ring_macro_clock_pins] != 32} {
   error "ECO1 REPAIR expected 32 ring macro clock pins, found [llength $ring_macro_clock_pins]"
 }
+# A released cell that the repairs resized keeps its new master only where it has the old one's width, so that
+# it stays in place, and drives touched nets alone, so that the hold repair can mend what it speeds up.
+# Every other one is set back.
 proc set_back_released_sizes {label} {
-  global before new_set block
-  set set_back 0
+  global before new_set block touched_set
+  set kept 0
+  set set_back {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict exists $new_set $name]} {
       continue
     }
     set master_name [lindex [dict get $before $name] 0]
-    if {[[$inst getMaster] getName] ne $master_name} {
-      $inst swapMaster [[ord::get_db] findMaster $master_name]
-      incr set_back
+    if {[[$inst getMaster] getName] eq $master_name} {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster $master_name]
+    set drives_touched 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $touched_set [[$iterm getNet] getName]]} {
+        set drives_touched 0
+      }
+    }
+    if {$drives_touched && [[$inst getMaster] getWidth] == [$old_master getWidth]} {
+      incr kept
+    } else {
+      lappend set_back "$master_name:[[$inst getMaster] getName]"
+      $inst swapMaster $old_master
     }
   }
-  puts "ECO1 REPAIR $set_back released cells that the $label repair resized set back to their own masters"
+  puts "ECO1 REPAIR $label: $kept released cells resized in place, [llength $set_back] set back to their own masters"
+  set kinds {}
+  foreach change $set_back {
+    dict incr kinds [regsub -all {_ASAP7_75t_} $change _]
+  }
+  dict for {kind count} $kinds {
+    puts "ECO1 REPAIR   set back $count x $kind"
+  }
 }
 
 # Buffer removal is left out too, since it would take released buffers away.
 set repair_limits {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose}
+# A second setup repair takes up what setting the released cells back has lost.
 repair_timing -setup -setup_margin 10 {*}$repair_limits
-set_back_released_sizes setup
+set_back_released_sizes "first setup"
+repair_timing -setup -setup_margin 10 {*}$repair_limits
+set_back_released_sizes "second setup"
 unset_dont_use [get_lib_cells HB*]
 set_clock_uncertainty -hold 20 $ring_macro_clock_pins
 repair_timing -hold -hold_margin 5 -setup_margin 10 {*}$repair_limits
 unset_clock_uncertainty -hold $ring_macro_clock_pins
 set_dont_use [get_lib_cells HB*]
 set_back_released_sizes hold
+eco1_report_timing "after the repairs, before legalization" $changed_pins
 
 foreach inst $held_cells {
   $inst setDoNotTouch 0

@@ -28,7 +28,7 @@ define eco1_session
 endef
 
 .PHONY: eco1-start eco1-synth-check eco1-synth eco1-cones eco1-edit eco1-place eco1-grt eco1-repair eco1-stage \
-	eco1-route eco1-final eco1-checks-fail
+	eco1-route eco1-final eco1-verify
 
 # START
 # The released database, extraction and constraints go into the stage's own results folder, so that the
@@ -163,11 +163,28 @@ $(ECO1_FINAL_RESULTS)/6_final.odb: $(ECO1_RESULTS)/eco1_5_route.odb $(ECO1_RESUL
 eco1-route: $(ECO1_RESULTS)/eco1_5_route.spef
 eco1-final: $(ECO1_FINAL_RESULTS)/6_final.odb
 
+# LOGIC OF THE ECO DATABASE
+# The netlist of the repaired database against the patched synthesis, register by register
+# (eco/eco1_verify.py); scan inputs and enables, which only the database has, are left to the scan checks.
+ECO1_VERIFY = $(ECO1_WORK)/verify
+
+$(ECO1_VERIFY)/eco1_4_repair.v: $(ECO1_RESULTS)/eco1_4_repair.odb eco/eco1_netlist.tcl
+	mkdir -p $(@D)
+	ECO1_ODB=$< ECO1_NETLIST=$@ openroad -exit -no_splash -threads 1 eco/eco1_netlist.tcl > $(ECO1_VERIFY)/netlist.log 2>&1
+	grep -q "^ECO1 NETLIST written" $(ECO1_VERIFY)/netlist.log
+
+eco1-verify: $(ECO1_VERIFY)/eco1_4_repair.v $(ECO1_SYNTH_PATCHED)
+	nice -n 10 python3 eco/eco1_verify.py --patched $(ECO1_SYNTH_PATCHED) --layout $< \
+		--liberty $(call flow_setting,LIB_FILES) --out $(ECO1_VERIFY) > $(ECO1_VERIFY)/verify.log 2>&1 \
+		|| { tail -3 $(ECO1_VERIFY)/verify.log; exit 1; }
+	grep -q "^ECO1 VERIFY written" $(ECO1_VERIFY)/verify.log
+	grep "^ECO1 VERIFY" $(ECO1_VERIFY)/verify.log | head -1
+
 eco1-edit: $(ECO1_RESULTS)/eco1_1_edit.odb
 eco1-place: $(ECO1_RESULTS)/eco1_2_place.odb
 eco1-grt: $(ECO1_RESULTS)/eco1_3_grt.odb
 eco1-repair: $(ECO1_RESULTS)/eco1_4_repair.odb
 
-# The stage up to global routing. Detailed routing, fill, extraction and the final views follow with
-# eco1-route and eco1-final.
-eco1-stage: eco1-repair
+# The stage up to global routing and the logic check of its database. Detailed routing, fill, extraction and
+# the final views follow with eco1-route and eco1-final.
+eco1-stage: eco1-repair eco1-verify
