@@ -105,6 +105,39 @@ MIMO start (53 of 100 random channels above 1% without the blind phase) and the 
 step that rounds to zero at large `agc_shift`. Synthesis of the assertion-only
 changes of that commit is unchanged.
 
+## Release 1.1 (in work, not built)
+
+Release 1.1 makes two changes as a functional ECO on release 1.0's routed database: the
+MIMO update rounds to nearest (a round bit for each of the 16 step entries enters the
+accumulate as its carry), and the gain loop holds its step in a dead band while
+`56 * agc_target < P_T < 72 * agc_target`. The specification states both for 1.1 beside
+what 1.0 does, the plan gives the RTL and ECO steps, and a review of the two (U1 to U11 in
+`doc/design_review.rst`) was entered before the patch was written. Release 1.0's `rtl/`,
+flow scripts and `signoff/shrx.toml` are unchanged; every RTL, model, case and testbench
+change is a patch in `eco/eco1/` that `make eco1-copy` applies to a copy in `build/eco1/`.
+
+Done so far:
+- Reference model of 1.1: model check T9 passes (off-diagonal mean +0.6, 1.0: -22.0) and
+  T5 passes on its noise sequence (2.5% at full scale, 1.0: 10.7%), but over 40 noise
+  sequences 5 exceed 5% at `agc_shift` 12 (row `agc_gain_swing`). T1 and T4 still fail
+  with the thresholds unchanged (1 of 100 late startups at 12 LSB noise; 1 and 3 of 700
+  lasting at the two ends of the level window).
+- RTL patch, its unit checks (`make eco1-unit`, every shift 0 to 31 and the band's ends,
+  and six wrong copies that each fail), and the bench of the patched copy: 12 runs of 30
+  cases pass on the patched RTL (`make eco1-bench`); the eight new cases fail on release
+  1.0's RTL. Mutants on the patched RTL: 26 of 30 and 19 of 20 caught, the five survivors
+  of 1.0. Coverage 99.67% of lines and 98.94% of branches.
+- `make ci` runs the copy's lock, design and bench, the unit checks and the case check
+  (`make eco1-ci`).
+
+Open:
+- The ECO stage (`make eco1-stage`, scripts in `eco/`) runs to global routing and timing
+  repair only. With a stand-in patch it removed 4,038 and added 4,607 cells plus 16 scan
+  flops, moved no kept cell, and its logic equals the patched synthesis at all 17,966
+  compared points, but setup at the slow corner was -84.5 ps after repair, on the
+  stage's estimate. Detailed routing, extraction, the final steps, the sign-off
+  configuration's frozen table and `make signoff` of `shrx_eco1` have not run.
+
 ## Release 1.0.1 (in work, not signed off)
 
 Release 1.0.1 is to make the rebuild of the block repeatable and give its margins room.
@@ -184,6 +217,8 @@ and Python 3.
 | `make eco1-copy` | the sources of release 1.1 in `build/eco1/`: committed files patched by `eco/eco1/series`, with the case files of `eco/eco1/cases` |
 | `make eco1-model-check`, `make eco1-bench` | the model check and lock, design and bench through `signoff/shrx_eco1.toml`, on that copy |
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
+| `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
+| `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
