@@ -64,10 +64,10 @@ set lines [split [string trim [read $patch]] "\n"]
 close $patch
 set new_ties 0
 
-# Nets before the edits, to find the ones whose pins change
-set terminals_before {}
+# Load pins of every net before the edits, against which the place step measures the loads that the patch adds
+set loads_before {}
 foreach net [$block getNets] {
-  dict set terminals_before [$net getName] [llength [$net getITerms]]
+  dict set loads_before [$net getName] [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
 }
 set touched {}
 
@@ -243,10 +243,18 @@ if {$errors} {
 
 global_connect
 
-# The touched nets, which are routed again, and the removed ones, whose extraction is dropped too
+# The touched nets, which are routed again, with their load pins before the edits, and the removed ones, whose
+# extraction is dropped too
 set touched_file [open $::env(RESULTS_DIR)/eco1_1_edit_nets.txt w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
+set loads_file [open $::env(RESULTS_DIR)/eco1_1_edit_loads.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[dict exists $loads_before $name]} {
+    puts $loads_file "$name [dict get $loads_before $name]"
+  }
+}
+close $loads_file
 set gone_file [open $::env(RESULTS_DIR)/eco1_1_edit_gone_nets.txt w]
 puts $gone_file [join $gone "\n"]
 close $gone_file

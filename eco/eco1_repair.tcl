@@ -14,7 +14,7 @@ proc read_names {file} {
 }
 
 set touched [read_names $::env(RESULTS_DIR)/eco1_3_grt_nets.txt]
-set new_cells [read_names $::env(RESULTS_DIR)/eco1_1_edit_cells.txt]
+set new_cells [read_names $::env(RESULTS_DIR)/eco1_2_place_cells.txt]
 set changed_pins [eco1_changed_pins]
 
 eco1_read_parasitics $::env(RESULTS_DIR)/eco1_3_grt_nets.txt
@@ -73,16 +73,26 @@ foreach net [$block getNets] {
 puts "ECO1 REPAIR [llength $held_cells] cells and [llength $held_nets] nets held"
 
 # SLEW
-# The flow's slew repair of the ECO (flow/eco_slew.tcl) on the touched nets alone, with test_mode free, and
-# the stock repair for capacitance and fanout. Its buffers are placed by the detailed placer, which has no
+# The flow's slew repair of the ECO (flow/eco_slew.tcl) on the touched nets that new cells drive, with
+# test_mode free, and the stock repair for capacitance and fanout. Nets of released drivers are left to the
+# stock repair: the slew step resizes by swapping masters in the database, and with the real patch its first
+# swap (_076779_, a released INVx1) left the estimator with invalid nets, so that repair_design stopped with
+# EST-0104 (inconsistent parasitics state). Its buffers are placed by the detailed placer, which has no
 # rows until a command of its own has run (insert_buffer stopped on a division by zero): check_placement
 # sets them up.
 check_placement
 source $::env(FLOW_DIR)/eco_slew.tcl
 rename nets_over_slew nets_over_slew_everywhere
+proc driven_by_new_cell {name} {
+  global new_set
+  set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+  return [expr {$driver ne "NULL" && [dict exists $new_set [[$driver getInst] getName]]}]
+}
 proc nets_over_slew {target} {
   global touched_set
-  return [dict filter [nets_over_slew_everywhere $target] script {name slew} {dict exists $touched_set $name}]
+  return [dict filter [nets_over_slew_everywhere $target] script {name slew} {
+    expr {[dict exists $touched_set $name] && [driven_by_new_cell $name]}
+  }]
 }
 unset_case_analysis [get_ports test_mode]
 repair_slew_on_extraction $slew_target $split_loads $split_group
@@ -101,8 +111,9 @@ if {[llength $ring_macro_clock_pins] != 32} {
 # A released cell that the repairs resized keeps its new master only where it has the old one's width, so that
 # it stays in place, and drives touched nets alone, so that the hold repair can mend what it speeds up.
 # Every other one is set back.
+set resized_released {}
 proc set_back_released_sizes {label} {
-  global before new_set block touched_set
+  global before new_set block touched_set resized_released
   set kept 0
   set set_back {}
   foreach inst [$block getInsts] {
@@ -122,8 +133,10 @@ proc set_back_released_sizes {label} {
       }
     }
     if {$drives_touched && [[$inst getMaster] getWidth] == [$old_master getWidth]} {
+      dict set resized_released $name [list $master_name [[$inst getMaster] getName]]
       incr kept
     } else {
+      dict unset resized_released $name
       lappend set_back "$master_name:[[$inst getMaster] getName]"
       $inst swapMaster $old_master
     }
@@ -248,6 +261,22 @@ close $nets_file
 
 eco1_read_parasitics $::env(RESULTS_DIR)/eco1_4_repair_nets.txt
 eco1_report_timing "after repair" $changed_pins
+
+# Released cells that the ECO touched, for the exceptions of the sign-off's frozen table: the drivers whose
+# new loads went behind buffers, and those that the repairs resized in place.
+set released_lines [lmap line [read_names $::env(RESULTS_DIR)/eco1_2_place_released.txt] {
+  expr {$line eq "" ? [continue] : $line}}]
+dict for {name masters} $resized_released {
+  lassign $masters old_master new_master
+  if {[[[$block findInst $name] getMaster] getName] eq $new_master} {
+    lappend released_lines "$name $old_master resized to $new_master in place by the repair: it drives only nets\
+      that the ECO changed"
+  }
+}
+set released_file [open $::env(RESULTS_DIR)/eco1_4_repair_released.txt w]
+puts $released_file [join $released_lines "\n"]
+close $released_file
+puts "ECO1 REPAIR [llength $released_lines] released cells touched, listed in eco1_4_repair_released.txt"
 
 orfs_write_db $::env(RESULTS_DIR)/eco1_4_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco1_4_repair.sdc

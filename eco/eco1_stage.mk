@@ -111,7 +111,7 @@ $(ECO1_RESULTS)/eco1_1_edit.odb: $(ECO1_STAMPS)/edit.sha | eco1-start
 	$(call eco1_session,eco1_edit,ECO1_PATCH=$(abspath $(ECO1_PATCH)),EDIT)
 
 $(ECO1_STAMPS)/place.sha: $(ECO1_STAMPS)/edit.sha FORCE
-	$(call write_stamp,$(ECO1_STAMPS)/edit.sha eco/eco1_place.tcl flow/eco_route.tcl)
+	$(call write_stamp,$(ECO1_STAMPS)/edit.sha eco/eco1_place.tcl flow/eco_route.tcl flow/eco_slew.tcl)
 
 $(ECO1_RESULTS)/eco1_2_place.odb: $(ECO1_STAMPS)/place.sha | $(ECO1_RESULTS)/eco1_1_edit.odb
 	rm -f $(ECO1_RESULTS)/eco1_[2-9]*
