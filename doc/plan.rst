@@ -524,7 +524,14 @@ database that make builds from release 1.0:
   and connect them to the unchanged nets by name.
 * Place the new cells in free sites with every unchanged cell locked, swap the new
   registers to scan flops, stitch them into the chain and hang their clock pins on
-  the leaf net that clocks the step register of their entry.
+  the leaf net that clocks the step register of their entry. Each new cell starts
+  at the mean of the centres of its nets of up to 16 pins, so that a broad control
+  net does not draw the cones together.
+* The patch names one released net for each signal that the new cones read. Where
+  release 1.0 spread that signal over a buffer tree, each new load moves to the
+  tree's net whose driver is nearest. A released net that then has more than eight
+  load pins over its released count gets the new loads behind a buffer beside its
+  driver, so that released paths keep their timing.
 * Route the touched nets incrementally, fill and extract, then repair setup, hold
   and slew on the touched nets only, with the released margins (hold at the fast
   corner into the ring macros included).
@@ -533,6 +540,8 @@ The sign-off configuration of 1.1 holds the released database as the start of it
 frozen table: ports, pins, pin order, outline and the placement of unchanged cells
 stay as they were, and the clock tree keeps its cells and places. The removed
 gates, the new round-bit registers (sinks added to the tree) and any unchanged
-cell that the repair resizes are listed as exceptions with their reason. The slacks
+cell that the repair resizes are listed as exceptions with their reason. The stage
+writes the released cells that it resized or whose net it buffered, with the
+reason, to ``eco1_4_repair_released.txt`` beside its database. The slacks
 after the ECO are read again at sign-off and kept in the ECO's run record, since
 the figures above hold only for the released placement.

@@ -184,13 +184,14 @@ puts "ECO1 PLACE $moved_loads new loads moved to the nearest net of $trees relea
 # in place of the new loads and their wires. More than split_group new loads are bisected by place
 # (flow/eco_slew.tcl) into groups, each behind a buffer at its centre that the first buffer drives. In the
 # first runs with the real patch the round bits' logic loaded the nets of the step's shifter and took the
-# released step registers from 45 ps of slack to -14 ps at global route, and a buffer put at the centre of
-# the new loads left the long wire on the released driver. A net whose new loads only take the place of
+# released step register step[1][58] from 63.6 ps of slack to -14.3 ps at global route, and a buffer put at
+# the centre of the new loads left the long wire on the released driver. A net whose new loads only take the place of
 # removed ones keeps them, since a buffer there (a step register's output, say) would lengthen the path
 # that the released driver was sized for. The released driver keeps its master and place, and each such
-# driver is listed for the sign-off exceptions.
+# driver is listed for the sign-off exceptions. A limit of 4 buffered 120 nets where 8 buffers 48, for
+# 7 ps more at global route (-59.4 against -66.3 ps) and the same slack after the repair.
 source $::env(FLOW_DIR)/eco_slew.tcl
-set split_loads 4
+set split_loads 8
 set split_group 16
 set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set drive_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
