@@ -118,3 +118,8 @@ The worst setup slack, +5.06 ps at ``data_entry[101]``, and the FF hold of +0.8 
 ``u_ring_a.bank[0]`` are release 1.0's own. The released database alone reads the same figures,
 and the ECO touches neither path. Detailed routing, extraction and sign-off of the ECO have not
 been run, nor the scan flush through the chains that now hold the round bits.
+
+The edit step puts each round bit in the chain right after the step register whose input logic it
+shares most. Traced from ``scan_in`` on the repaired netlist, dsp chains 2 to 5 took 2, 5, 5 and 4
+round bits in mid-chain, and chains 0 and 1 none. The plan spreads them two or three to a chain at
+the chains' ends (review item U9), so the edit step does not yet follow it.
