@@ -184,12 +184,12 @@ puts "ECO1 PLACE $moved_loads new loads moved to the nearest net of $trees relea
 # in place of the new loads and their wires. More than split_group new loads are bisected by place
 # (flow/eco_slew.tcl) into groups, each behind a buffer at its centre that the first buffer drives. In the
 # first runs with the real patch the round bits' logic loaded the nets of the step's shifter and took the
-# released step register step[1][58] from 63.6 ps of slack to -14.3 ps at global route, and a buffer put at
-# the centre of the new loads left the long wire on the released driver. A net whose new loads only take the place of
-# removed ones keeps them, since a buffer there (a step register's output, say) would lengthen the path
-# that the released driver was sized for. The released driver keeps its master and place, and each such
-# driver is listed for the sign-off exceptions. A limit of 4 buffered 120 nets where 8 buffers 48, for
-# 7 ps more at global route (-59.4 against -66.3 ps) and the same slack after the repair.
+# released step register step[1][58] from 63.6 ps of slack to -14.3 ps at global route, and a buffer put
+# at the centre of the new loads left the long wire on the released driver. A net whose new loads only
+# take the place of removed ones keeps them, since a buffer there (a step register's output, say) would
+# lengthen the path that the released driver was sized for. The released driver keeps its master and
+# place, and each such driver is listed for the sign-off exceptions. A limit of 4 buffered 120 nets where
+# 8 buffers 48, for 7 ps more at global route (-59.4 against -66.3 ps) and the same slack after the repair.
 source $::env(FLOW_DIR)/eco_slew.tcl
 set split_loads 8
 set split_group 16
@@ -233,13 +233,17 @@ foreach line [read_names $::env(RESULTS_DIR)/eco1_1_edit_loads.txt] {
 dict for {name loads} $new_loads {
   set net [$block findNet $name]
   set load_pins [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-  set released [expr {[dict exists $released_loads $name] ? [dict get $released_loads $name] : $load_pins - [llength $loads]}]
+  set released [expr {$load_pins - [llength $loads]}]
+  if {[dict exists $released_loads $name]} {
+    set released [dict get $released_loads $name]
+  }
   if {$load_pins - $released <= $split_loads} {
     continue
   }
   set driver [$net getFirstOutput]
   set groups [bisect_loads $loads $split_group]
-  set drive_output [add_buffer [expr {[llength $groups] > 1 ? $drive_master : $group_master}] $net [pin_place $driver]]
+  set first_master [expr {[llength $groups] > 1 ? $drive_master : $group_master}]
+  set drive_output [add_buffer $first_master $net [pin_place $driver]]
   foreach group $groups {
     set output $drive_output
     if {[llength $groups] > 1} {
@@ -327,5 +331,6 @@ write_names $::env(RESULTS_DIR)/eco1_2_place_cells.txt \
   [concat [read_names $::env(RESULTS_DIR)/eco1_1_edit_cells.txt] $buffer_names]
 write_names $::env(RESULTS_DIR)/eco1_2_place_released.txt [lmap entry $buffered {
   lassign $entry inst master net released loads groups
-  set line "$inst $master buffered: the patch gave $net $loads load pins against $released, the new ones go behind a buffer beside it ($groups groups)"}]
+  set line "$inst $master buffered: the patch gave $net $loads load pins against $released,\
+    the new ones go behind a buffer beside it ($groups groups)"}]
 puts "ECO1 PLACE written"
