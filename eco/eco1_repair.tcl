@@ -276,7 +276,8 @@ dict for {name masters} $resized_released {
 set released_file [open $::env(RESULTS_DIR)/eco1_4_repair_released.txt w]
 puts $released_file [join $released_lines "\n"]
 close $released_file
-puts "ECO1 REPAIR [llength $released_lines] released cells touched, listed in eco1_4_repair_released.txt"
+puts "ECO1 REPAIR [llength [lsort -unique [lmap line $released_lines {lindex [split $line] 0}]]] released cells\
+  touched in [llength $released_lines] ways, listed in eco1_4_repair_released.txt"
 
 orfs_write_db $::env(RESULTS_DIR)/eco1_4_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco1_4_repair.sdc

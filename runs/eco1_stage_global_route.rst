@@ -71,7 +71,9 @@ Fixes
   127 buffers. A buffer at the centre of the new loads left the long wire on the released driver.
 - The slew step leaves nets of released drivers to repair_design.
 - The repair writes ``eco1_4_repair_released.txt``: the 48 buffered released drivers and the
-  released cells that it resized in place (same width), each with its reason.
+  released cells that it resized in place (same width), each with its reason. In the committed form
+  these are 55 cells: 48 buffered drivers and 9 swaps from RVT or LVT to SLVT, two cells being both
+  (``_143181_`` and ``place10732``).
 
 Results
 -------
