@@ -409,7 +409,9 @@ do not exist yet are marked planned.
        16 flops longer than the others.
      - low
      - The plan spreads them over the six dsp chains, three or two to a chain.
-     - planned: scan flush through every chain on the ECO's database
+     - open: the ECO stage as it stands puts each round bit after its own step
+       register, so dsp chains 2 to 5 gain 2, 5, 5 and 4 flops and chains 0 and 1
+       none. Planned: scan flush through every chain on the ECO's database
    * - U10
      - The frozen table of the plan excepted only the removed gates and the new
        registers, while the repair on touched nets can resize unchanged drivers.

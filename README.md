@@ -132,11 +132,18 @@ Done so far:
 
 Open:
 - The ECO stage (`make eco1-stage`, scripts in `eco/`) runs to global routing and timing
-  repair only. With a stand-in patch it removed 4,038 and added 4,607 cells plus 16 scan
-  flops, moved no kept cell, and its logic equals the patched synthesis at all 17,966
-  compared points, but setup at the slow corner was -84.5 ps after repair, on the
-  stage's estimate. Detailed routing, extraction, the final steps, the sign-off
-  configuration's frozen table and `make signoff` of `shrx_eco1` have not run.
+  repair only (record `runs/eco1_stage_global_route.rst`, on r10's routed database). With
+  the RTL patch it removed 4,010 cells and added 5,141 plus the 16 round-bit scan flops,
+  renamed no released register, moved no kept cell, buffered the new loads of 48 released
+  drivers and swapped 9 released cells to SLVT, and its logic equals the patched synthesis at
+  all 17,966 compared points. On the stage's estimate the new paths have +11.2 ps of setup
+  at SS and the block +5.1 ps, on a released path that the ECO does not touch (aim 10 ps);
+  hold at FF is the released +0.8 ps into a ring macro (aim 5 ps), which the stage does not
+  repair. The round bits sit after their step registers (dsp chains 2 to 5 gain 2, 5, 5 and
+  4 flops), not at the chains' ends as the plan and review row U9 say.
+- Not run for 1.1: detailed routing, extraction, the final steps, the frozen table of
+  `signoff/shrx_eco1.toml`, shift-mode timing, the scan flush, and `make signoff` of
+  `shrx_eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
