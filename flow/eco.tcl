@@ -193,9 +193,18 @@ foreach net $changed_nets {
 }
 puts "Rerouting [llength $changed_nets] nets"
 global_route -end_incremental
+
+# Every signal net is routed again, in one router run of this session. Incremental routing of the changed
+# nets alone stopped on pins without an access point (DRT-1231) in runs r11 and r12, and every retry in the
+# same session, the reroute of all signal and clock nets included, then ended at the same 163 violations.
+# A first router run on all signal nets, on the same ECO placement, routed clean (r11's trial, 48 minutes).
+# Clock wires stay as the tree's routing left them, apart from the nets of moved clock buffers.
 if {[llength $changed_nets]} {
+  set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]}}]
+  puts "ECO ROUTE the wires of all [llength $signal_nets] signal nets\
+    ([eco_destroy_wires $signal_nets] with wires) torn up for the first try"
   route_eco_nets {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1} \
-    $route_tries $route_reach
+    0 $route_reach
 } else {
   puts "ECO ROUTE nothing to route"
 }

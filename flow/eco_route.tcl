@@ -16,6 +16,8 @@
 #    signal net are destroyed, the routing guides and the clock wires kept, and the router routes them
 #    all once more, as a stage's first detailed routing does (about 45 minutes);
 #  - a stop on anything else, or on pins without access after that, fails the step with the pins' names.
+# In runs r11 and r12 every try after a stop, the reroute of all nets included, ended at the same 163
+# violations, so the ECO now tears up every signal net itself and calls route_eco_nets with no local tries.
 
 set route_tries 2
 set route_reach 0.5

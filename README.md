@@ -15,9 +15,11 @@ The block is **signed off**: run r10 (`runs/r10_clean_run.rst`), one uninterrupt
 SIGNOFF PASS, every project check passed on the same routed database, and
 `signoff run signoff/shrx.toml --release` passed on it too. Every figure below comes
 from that run. Its sign-off has not been repeated: a clean rebuild of the same commit on
-another machine stopped in the ECO stage (see Release 1.0), and so did run r11, the
-rebuild of release 1.0.1 on this machine (see Release 1.0.1, in work). Five rows of the project's own stand open in `signoff/pending`: four
-reference-model checks of the third review and five mutant survivors (see below).
+another machine stopped in the ECO stage (see Release 1.0), and so did runs r11 and r12,
+rebuilds of release 1.0.1 on this machine (see Release 1.0.1, in work). Five rows of the
+project's own stand open in `signoff/pending`: four reference-model checks of the third
+review and five mutant survivors (see below). Release 1.1, a functional ECO, is in work
+and not built (see Release 1.1).
 
 ## Targets and measured results
 
@@ -77,11 +79,12 @@ Closed:
 
 Open:
 - Reproducibility (`rebuild` in `signoff/pending`): a clean rebuild of release 1.0
-  stopped in the ECO's detailed routing (DRT-1231), and run r11 of release 1.0.1
-  stopped there too, so the sign-off of r10 has not been repeated and release 1.0.1 is
-  not signed off. The ECO's routing now ends, after two local tear-ups, in a reroute of
-  every signal net; on a copy of r11's database that reroute routed clean (0 violations,
-  48 minutes), but it has not yet been through a whole run.
+  stopped in the ECO's detailed routing (DRT-1231), and runs r11 and r12 of release
+  1.0.1 stopped there too (r12 with 163 violations left after its reroute of every
+  signal net), so the sign-off of r10 has not been repeated and release 1.0.1 is not
+  signed off. The ECO now tears up every signal net before its first router run; a trial
+  of r12's first pass with it routed clean (0 violations, 47 minutes). It has not been
+  through a whole run.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reference-model misses of the third review: acquisition after exactly 576 words in
@@ -160,16 +163,23 @@ What the flow has gained since release 1.0 (commits 24327ae to 13ed045; record i
   own global-route database gave r10's result again, byte for byte.
 - The ECO runs in two passes, the second on a new extraction of the first one's result,
   aims at 10 ps of setup and 5 ps of hold, and at 15 ps into the ring macros, pads its
-  changed cells by a site, and retries its routing (see Open). On a copy of r10's
+  changed cells by a site, and routes every signal net again in one router run (see Open). On a copy of r10's
   routed database the two passes gave +10.2 ps setup and +5.5 ps hold at FF in
   `signoff run --only slack,electrical,clocks` (all three passed), against +4.1 and +0.8
   in r10's full sign-off.
 
 Run r11, one `make signoff` of commit df4f214 from a clean clone, routed the block
 without violations and stopped in the ECO's first pass: the router stopped twice on
-untouched pins without an access point (DRT-1231) and then left 163 violations. No
-sign-off, project check or view ran on it, so release 1.0.1 has no figures of its own
-yet and is not released.
+untouched pins without an access point (DRT-1231) and then left 163 violations. Run r12
+(commit bfc37eb, `runs/r12_release_run.rst`) repeated r11 byte for byte through the tree
+and step for step through that pass, and its reroute of every signal net after the two
+stops ended at the same 163 violations. A trial that tore up the clock wires too wrote the
+same router report, byte for byte. On a copy of r11's database, a first router run on all
+signal nets had routed the same ECO placement clean, so the ECO now does that from the
+start, with no local tries (about 45 minutes a pass); a trial of r12's first pass with it
+routed clean (22,784 to 0 violations in 47 minutes). No sign-off,
+project check or view has run on a release 1.0.1 database, so it has no figures of its
+own yet and is not released.
 
 ## Release 1.0
 
