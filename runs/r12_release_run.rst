@@ -1,5 +1,5 @@
 r12: the rebuild of release 1.0.1, stopped again in the ECO's first pass
-======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` of commit bfc37eb (RTL of 510611d) from a clean clone with
 an empty ``build/``, ``NUM_CORES = 8``, started at 21:12. Synthesis to placement took 12 minutes,
