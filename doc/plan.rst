@@ -523,10 +523,19 @@ database that make builds from release 1.0:
 * Remove the released cones' gates that nothing else reads, insert the new cones,
   and connect them to the unchanged nets by name.
 * Place the new cells in free sites with every unchanged cell locked, swap the new
-  registers to scan flops, stitch them into the chain and hang their clock pins on
-  the leaf net that clocks the step register of their entry. Each new cell starts
-  at the mean of the centres of its nets of up to 16 pins, so that a broad control
-  net does not draw the cones together.
+  registers to scan flops and hang their clock pins on the leaf net that clocks the
+  step register of their entry. Each new cell starts at the mean of the centres of
+  its nets of up to 16 pins, so that a broad control net does not draw the cones
+  together. Scan connections are left out of that mean, because a chain's end lies
+  far from the cones.
+* Append the round bits to the ends of the dsp chains, after each chain's last flop
+  and ahead of the hold cells and port buffer in front of its scan output. Each
+  goes to the chain that is shortest at that point, and the chains take them in
+  order of x, so that each chain's round bits lie together. The chains end near
+  the scan pins on the north edge, far from the round bits, so the way from a
+  chain's end to its round bits and back has a buffer at each end, and the last
+  flop's output and the round bit's output into the accumulate each see one input
+  pin.
 * The patch names one released net for each signal that the new cones read. Where
   release 1.0 spread that signal over a buffer tree, each new load moves to the
   tree's net whose driver is nearest. A released net that then has more than eight

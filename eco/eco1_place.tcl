@@ -16,6 +16,13 @@ proc write_names {file names} {
   close $handle
 }
 
+# Pins of the chains' ends that the edit stitched to the new registers
+set scan_pins {}
+foreach line [read_names $::env(RESULTS_DIR)/eco1_1_edit_scan_pins.txt] {
+  regexp {^(.*) (\w+)$} $line -> name pin
+  dict set scan_pins [[$block findInst $name] findITerm $pin] $line
+}
+
 remove_fillers
 
 # Every placed cell and its place before legalization
@@ -37,7 +44,8 @@ puts "ECO1 PLACE [llength $new_cells] new cells"
 # weighed by its pins drew every cell that it feeds to its one centre, and in the first run with the real
 # patch the new cells so took the middle of the old cones and left their ends free (the new loads of
 # net11215 lay within 6.6 um of their mean). A cell on such nets alone takes their centres. Clock nets are
-# left out, since a leaf spans its cluster.
+# left out, since a leaf spans its cluster, and so are the scan pins that the edit stitched, since a chain's
+# end can lie 100 um or more from the logic that a new register serves.
 proc pin_place {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -55,14 +63,14 @@ for {set pass 0} {$pass < 30} {incr pass} {
     set centres {small {} large {}}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $scan_pins $iterm]} {
         continue
       }
       set net_xs {}
       set net_ys {}
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+        if {$other_inst eq $inst || [dict exists $scan_pins $other]} {
           continue
         }
         if {[$other_inst isPlaced]} {
@@ -120,7 +128,7 @@ set new_loads {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $scan_pins $iterm]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -319,6 +327,24 @@ puts [format "ECO1 PLACE %d kept cells moved; new cells from their start places:
 if {$moved} {
   error "ECO1 PLACE $moved kept cells moved"
 }
+
+# Scan wire of the chains' ends, from each stitched pin to its net's driver, and from the functional nets
+# to the scan buffers of the edit
+set scan_wire 0
+set scan_loads [dict keys $scan_pins]
+foreach inst $new_cells {
+  if {[string match eco1_scan_* [$inst getName]]} {
+    lappend scan_loads [$inst findITerm A]
+  }
+}
+foreach iterm $scan_loads {
+  set driver [[$iterm getNet] getFirstOutput]
+  set length [expr {[pin_distance [pin_place $iterm] [pin_place $driver]] / double($dbu)}]
+  set scan_wire [expr {$scan_wire + $length}]
+  puts [format "ECO1 PLACE scan wire %6.1f um from %s to %s %s" $length [[$driver getInst] getName] \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+puts [format "ECO1 PLACE scan wire at the chains' ends %.1f um" $scan_wire]
 
 orfs_write_db $::env(RESULTS_DIR)/eco1_2_place.odb
 orfs_write_sdc $::env(RESULTS_DIR)/eco1_2_place.sdc

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--flop", help="the flop to cut, by its name up to the suffix that synthesis adds after '$'")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -23,8 +24,14 @@ def main():
         print("cut chain: %s" % error)
         return 1
 
-    # The scan input of the chain's middle flop is left unconnected.
+    # The scan input of the chain's middle flop, or of the one named, is left unconnected.
     position = len(flops) // 2
+    if options.flop:
+        named = [i for i, flop in enumerate(flops) if options.flop in (flop.name, flop.name.split("$")[0])]
+        if len(named) != 1:
+            print("cut chain: %s is not found once on chain %d" % (options.flop, options.chain))
+            return 1
+        position = named[0]
     flop = flops[position]
     header = " %s %s " % (flop.cell, flop.raw_name)
     if netlist.text.count(header) != 1:

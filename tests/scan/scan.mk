@@ -3,6 +3,7 @@ SCAN_CORES = 2
 NETLIST ?= $(SCAN_BUILD)/3_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/shrx/base/scan_chains.txt
 SCAN_CUT_CHAIN = 3
+SCAN_CUT_FLOP =
 SCAN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails
@@ -35,7 +36,8 @@ $(SCAN_BUILD)/flush/netlist.v: $(NETLIST)
 $(SCAN_BUILD)/flush_cut/netlist.v: $(SCAN_BUILD)/flush/netlist.v tests/scan/cut_chain.py tests/scan/scan_chains.py \
 		$(SCAN_MODELS)
 	mkdir -p $(@D)
-	python3 tests/scan/cut_chain.py --netlist $< --models $(SCAN_MODELS) --chain $(SCAN_CUT_CHAIN) --out $@
+	python3 tests/scan/cut_chain.py --netlist $< --models $(SCAN_MODELS) --chain $(SCAN_CUT_CHAIN) \
+		$(if $(SCAN_CUT_FLOP),--flop '$(SCAN_CUT_FLOP)') --out $@
 
 $(SCAN_BUILD)/%/physical_cells.v: $(SCAN_BUILD)/%/netlist.v tests/scan/physical_cells.py $(SCAN_MODELS)
 	python3 tests/scan/physical_cells.py --netlist $< --models $(SCAN_MODELS) --out $@

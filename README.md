@@ -135,18 +135,23 @@ Done so far:
 
 Open:
 - The ECO stage (`make eco1-stage`, scripts in `eco/`) runs to global routing and timing
-  repair only (record `runs/eco1_stage_global_route.rst`, on r10's routed database). With
-  the RTL patch it removed 4,010 cells and added 5,141 plus the 16 round-bit scan flops,
-  renamed no released register, moved no kept cell, buffered the new loads of 48 released
-  drivers and swapped 9 released cells to SLVT, and its logic equals the patched synthesis at
-  all 17,966 compared points. On the stage's estimate the new paths have +11.2 ps of setup
-  at SS and the block +5.1 ps, on a released path that the ECO does not touch (aim 10 ps);
-  hold at FF is the released +0.8 ps into a ring macro (aim 5 ps), which the stage does not
-  repair. The round bits sit after their step registers (dsp chains 2 to 5 gain 2, 5, 5 and
-  4 flops), not at the chains' ends as the plan and review row U9 say.
+  repair only (records `runs/eco1_stage_global_route.rst` and `runs/eco1_stage_chains.rst`,
+  on r10's routed database). In run eco1_stage_chains it removed 4,010 cells and added 5,141
+  plus the 16 round-bit scan flops and 12 scan buffers, renamed no released register, moved
+  no kept cell, buffered the new loads of 48 released drivers and swapped 9 released cells to
+  SLVT, and its logic equals the patched synthesis at all 17,966 compared points. On the
+  stage's estimate the new paths have +10.8 ps of setup at SS and the block +5.1 ps, on a
+  released path that the ECO does not touch (aim 10 ps); hold at FF is the released +0.8 ps
+  into a ring macro (aim 5 ps), which the stage does not repair.
+- The round bits sit at the ends of the six dsp chains, as the plan and review row U9 say:
+  chains 0 and 1 go from 1,218 to 1,220 flops and chains 2 to 5 to 1,221. The scan flush
+  passes through all eight chains (7,722 flops) of the repaired database's netlist
+  (`make eco1-scan-sim`), and fails on chain 1 of a copy with one round bit's scan input cut
+  (`make eco1-scan-sim-fails`). Read by hand with the shift constraints on the same
+  database, hold into the round bits' scan inputs is +10.8 ps at FF.
 - Not run for 1.1: detailed routing, extraction, the final steps, the frozen table of
-  `signoff/shrx_eco1.toml`, shift-mode timing, the scan flush, and `make signoff` of
-  `shrx_eco1`.
+  `signoff/shrx_eco1.toml`, shift-mode timing at sign-off, the scan flush on a routed
+  database, and `make signoff` of `shrx_eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
@@ -236,6 +241,7 @@ and Python 3.
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 | `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
 | `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
+| `make eco1-scan-sim`, `make eco1-scan-sim-fails` | the scan flush on the ECO stage's repaired database, and on a copy with one round bit's scan input cut, which must fail |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
