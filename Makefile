@@ -238,3 +238,4 @@ signoff: views $(MACRO_VIEW)
 # ECO 1
 include eco/eco1.mk
 include eco/eco1/unit.mk
+include eco/eco1_signoff.mk

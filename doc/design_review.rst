@@ -416,8 +416,14 @@ do not exist yet are marked planned.
      - The frozen table of the plan excepted only the removed gates and the new
        registers, while the repair on touched nets can resize unchanged drivers.
      - low
-     - Resized unchanged cells are excepted too, each with its reason.
-     - planned: the ECO's sign-off configuration and its frozen check
+     - The stage lists every unchanged cell that it resizes or buffers, with its
+       reason. The frozen check reports none of them, since a swap to a cell of the
+       same width keeps the cell's place, and it fails on an exception that matches
+       no change, so they are bounded by the goal on ``cells_resized`` instead.
+     - frozen check of the ECO's sign-off configuration on the repaired database at
+       global route: all items pass with the removed cells and the 16 round bits
+       excepted, and 9 resized cells counted; ``make eco1-frozen-fails``. Not yet
+       run on a routed database of the ECO
    * - U11
      - The plan quoted slacks from run r10 while its size section still called r04
        the last run through routing.

@@ -519,7 +519,7 @@ database that make builds from release 1.0:
   derived rows included), so the accumulate stage of ``m + 6`` is replaced whole.
   The stage reports the cones' cell counts before placement, and the ECO's own
   targets (cells added, removed, moved and resized, nets rerouted) are bounded from
-  those counts in its run record.
+  those counts (see Sign-off of 1.1).
 * Remove the released cones' gates that nothing else reads, insert the new cones,
   and connect them to the unchanged nets by name.
 * Place the new cells in free sites with every unchanged cell locked, swap the new
@@ -536,12 +536,85 @@ database that make builds from release 1.0:
   and slew on the touched nets only, with the released margins (hold at the fast
   corner into the ring macros included).
 
-The sign-off configuration of 1.1 holds the released database as the start of its
-frozen table: ports, pins, pin order, outline and the placement of unchanged cells
-stay as they were, and the clock tree keeps its cells and places. The removed
-gates, the new round-bit registers (sinks added to the tree) and any unchanged
-cell that the repair resizes are listed as exceptions with their reason. The stage
-writes the released cells that it resized or whose net it buffered, with the
-reason, to ``eco1_4_repair_released.txt`` beside its database. The slacks
-after the ECO are read again at sign-off and kept in the ECO's run record, since
-the figures above hold only for the released placement.
+Sign-off of 1.1
+~~~~~~~~~~~~~~~
+
+The sign-off configuration of 1.1 has the modes, constraints, port budgets,
+crossings and scan entry of release 1.0, the locked limits, the patched synthesis
+as the reference for equivalence, and the final database of the ECO stage. Release
+1.1 adds no crossing: the round bits are dsp flops fed by the step registers, and
+the dead band reads ``agc_target`` from the dsp copy of the ring. The crossings
+check passed with these entries on the repaired database at global route.
+
+Its frozen table starts from the stage's own copy of the released routed database
+(``eco1_0_start.odb``, equal byte for byte to release 1.0's ``6_final.odb``), so that
+the names in it are those that the patch was written against, also when the stage
+starts from a kept run. Ports, pins, pin order, outline, the clock tree and the
+placement of unchanged cells are kept. The exceptions are cell names of one build,
+so the stage writes them after its final step (``make eco1-frozen``) from its patch
+and its lists, and the configuration includes that file:
+
+* the released cells of the replaced cones, which the edit removes and the
+  placement item reports as removed;
+* the 16 round-bit registers, which hang on the leaf nets of their step registers
+  and which the clock-tree item reports as added sinks.
+
+The released drivers whose new loads go behind a buffer, and those that the repair
+swaps in place to a cell of the same width, keep their places, so neither item
+reports them. They are not excepted, because the check fails on an exception that
+matches no change. The figure ``cells_resized`` counts the swaps, and the stage
+still lists every such cell with its reason in ``eco1_4_repair_released.txt``. The
+script that writes the exceptions stops on an entry of any other kind.
+
+The ECO's own goals bound the frozen figures from the size of the patch of the
+stage's run on run r10's database (run record "ECO 1: the stage with the real patch,
+judged at global route and after the repair").
+The 10% over the patch covers the buffers that the place step and the repair add
+(189 in that run) and a rebuild whose patch differs slightly. A fall-back of the
+router to a reroute of every signal net exceeds the bound on ``nets_rerouted``,
+which is intended, since the released wiring would then not be kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Figure
+     - From the patch
+     - Bound
+     - Repaired database
+   * - ``cells_added``
+     - 5,141 cells and 16 flops, 5,157, plus 10%
+     - at most 5,672
+     - 5,346
+   * - ``cells_removed``
+     - 4,010 cells removed by the edit alone, plus 10%
+     - at most 4,411
+     - 4,010
+   * - ``cells_resized``
+     - none in the patch; 1% of its 5,157 cells for the repair's swaps
+     - at most 51
+     - 9
+   * - ``cells_moved``
+     - none, since every released cell is locked
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 7,247 nets routed after the repair and 4,010 removed, 11,257, plus 10%
+     - at most 12,382
+     - 5,916
+
+The last column is the frozen check alone on the repaired database at global
+route (``eco1_4_repair.odb``), before any detailed routing, with the exceptions
+written for it. All seven items passed (4,010 removed cells and 16 registers
+excepted). Its ``nets_rerouted`` holds the 4,010 removed nets and the 1,906
+released nets whose wires the ECO took up; the final database adds what detailed
+routing changes. The check failed on a copy of that database with ``fec_valid``
+moved by one site (``make eco1-frozen-fails``). The slacks after the ECO are read
+again at sign-off and kept in the ECO's run record, since the figures above hold
+only for the released placement.
+
+``make signoff-eco1`` runs the stage to its final database, writes the hand-off
+views from it into ``build/views_eco1``, runs the sign-off command on
+``signoff/shrx_eco1.toml``, the project's own checks on the ECO's database and the
+load check of the views, and fails at the end if any of them failed. The bench in
+CI runs before the stage exists and reads no exceptions.

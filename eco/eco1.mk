@@ -53,8 +53,10 @@ eco1-copy-fails:
 eco1-model-check: eco1-copy
 	python3 $(ECO1)/model/check_model.py
 
+# The bench needs no frozen exceptions, which exist only once the ECO stage has run.
 eco1-bench: eco1-copy $(MACRO_VIEW)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j $(SIGNOFF_CORES)
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j $(SIGNOFF_CORES) \
+		-D frozen_exceptions=/dev/null
 
 # CASES
 # The patched generator writes every case into the copy. eco1-cases then keeps in eco/eco1/cases each file that

@@ -28,7 +28,7 @@ define eco1_session
 endef
 
 .PHONY: eco1-start eco1-synth-check eco1-synth eco1-cones eco1-edit eco1-place eco1-grt eco1-repair eco1-stage \
-	eco1-route eco1-final eco1-verify
+	eco1-route eco1-final eco1-verify eco1-frozen
 
 # START
 # The released database, extraction and constraints go into the stage's own results folder, so that the
@@ -162,6 +162,26 @@ $(ECO1_FINAL_RESULTS)/6_final.odb: $(ECO1_RESULTS)/eco1_5_route.odb $(ECO1_RESUL
 
 eco1-route: $(ECO1_RESULTS)/eco1_5_route.spef
 eco1-final: $(ECO1_FINAL_RESULTS)/6_final.odb
+
+# FROZEN EXCEPTIONS
+# The cell names that the frozen check of signoff/shrx_eco1.toml must allow come from this build's patch and
+# the stage's lists of released cells, so they are written here (eco/eco1_frozen.py) and included by the
+# configuration. The step follows the final database. ECO1_FROZEN_DB names an earlier one of the stage
+# (eco1_4_repair.odb) to try the exceptions before routing.
+ECO1_FROZEN = $(ECO1_WORK)/eco1_frozen.toml
+ECO1_FROZEN_DB ?= $(ECO1_FINAL_RESULTS)/6_final.odb
+
+$(ECO1_STAMPS)/frozen.sha: $(ECO1_FROZEN_DB) FORCE
+	$(call write_stamp,$(ECO1_FROZEN_DB) $(ECO1_PATCH) $(ECO1_RESULTS)/eco1_*_released.txt eco/eco1_frozen.py)
+
+$(ECO1_FROZEN): $(ECO1_STAMPS)/frozen.sha
+	python3 eco/eco1_frozen.py --patch $(ECO1_PATCH) --released $(ECO1_RESULTS)/eco1_*_released.txt \
+		--database $(ECO1_FROZEN_DB) --out $@.new > $(ECO1_WORK)/frozen.log 2>&1 || { cat $(ECO1_WORK)/frozen.log; exit 1; }
+	grep -q "^ECO1 FROZEN written" $(ECO1_WORK)/frozen.log
+	mv $@.new $@
+	grep "^ECO1 FROZEN" $(ECO1_WORK)/frozen.log | head -1
+
+eco1-frozen: $(ECO1_FROZEN)
 
 # LOGIC OF THE ECO DATABASE
 # The netlist of the repaired database against the patched synthesis, register by register

@@ -3,8 +3,9 @@ ECO 1: the stage with the real patch, judged at global route and after the repai
 
 The ECO stage of release 1.1 (``make eco1-stage``) on run r10's routed database, with the patched
 RTL of ``eco/eco1/rtl.patch`` (``make eco1-copy``), through the repair after global routing and
-``eco1-verify``. Detailed routing, fill, extraction and sign-off were not run. Every slack here is
-the stage's own estimate: the released extraction for untouched nets, global routes for the rest.
+``eco1-verify``. Detailed routing, fill, extraction and sign-off were not run, apart from the
+frozen, crossings, size and structure checks alone (see Frozen check). Every slack here is the
+stage's own estimate: the released extraction for untouched nets, global routes for the rest.
 
 Cones
 -----
@@ -112,6 +113,50 @@ Global routing had no overflow in any run. After the repair of the committed for
 over the Liberty slew limit (``coefficients[26]`` is at 277.5 ps behind its released INVx1, above
 the ECO's own target of 270). ``eco1-verify`` compared 17,966 points with the patched synthesis and
 found none that differ. No kept cell moved.
+
+Frozen check
+------------
+
+With the sign-off configuration of 1.1 complete, the frozen check alone ran on the repaired
+database (linked as ``6_final.odb`` of a scratch folder, ``make eco1-frozen-check
+ECO1_FROZEN_DB=.../eco1_4_repair.odb``), with the exceptions that ``make eco1-frozen`` wrote for
+it. Without exceptions it failed on the removed cells and the round bits alone::
+
+    fail clock_tree: 16 changes: u_mimo_update.round_bit[0]$_DFF_P_ (added), ...
+    fail placement: 4010 changes: _099375_ (removed), _099376_ (removed), ...
+
+With the 4,010 removed cells and the 16 round bits excepted, all seven items passed. A trial
+that also excepted the 55 released cells of ``eco1_4_repair_released.txt`` failed its item
+``listed`` (55 names that match no change), since the buffered drivers and the in-place swaps
+keep their places, so they stay out of the exceptions. A copy with ``fec_valid`` moved by one site
+failed ``placement`` on that cell (``make eco1-frozen-fails``). The crossings, size and structure
+checks passed on the same database, crossings with the entries of release 1.0.
+
+.. list-table:: Frozen figures of the repaired database
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 5,346 (5,157 of the patch, 127 fanout buffers, 62 of the repair)
+     - at most 5,672
+   * - ``cells_removed``
+     - 4,010
+     - at most 4,411
+   * - ``cells_resized``
+     - 9
+     - at most 51
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 5,916 (4,010 removed nets, 1,906 released nets without their wires)
+     - at most 12,382
+
+The stage's steps from the edit to the repair ran again in another build folder, because their
+stamps hold the absolute path of the start database, and wrote the same databases and lists
+byte for byte.
 
 What is left
 ------------

@@ -144,9 +144,15 @@ Open:
   hold at FF is the released +0.8 ps into a ring macro (aim 5 ps), which the stage does not
   repair. The round bits sit after their step registers (dsp chains 2 to 5 gain 2, 5, 5 and
   4 flops), not at the chains' ends as the plan and review row U9 say.
-- Not run for 1.1: detailed routing, extraction, the final steps, the frozen table of
-  `signoff/shrx_eco1.toml`, shift-mode timing, the scan flush, and `make signoff` of
-  `shrx_eco1`.
+- The sign-off configuration of 1.1 (`signoff/shrx_eco1.toml`) is complete, with a frozen
+  table on the released database and goals on the ECO's size, and `make signoff-eco1` runs
+  the stage, the views, the command and the project's checks on the ECO's database. Its
+  frozen check has run only on the repaired database at global routing: all items passed
+  with the 4,010 removed cells and the 16 round bits excepted (`make eco1-frozen-check
+  ECO1_FROZEN_DB=...`), and it failed on a copy with one released cell moved
+  (`make eco1-frozen-fails`).
+- Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing, the
+  scan flush, and `make signoff-eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
@@ -236,6 +242,9 @@ and Python 3.
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 | `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
 | `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
+| `make eco1-frozen` | the frozen exceptions of `signoff/shrx_eco1.toml`, from the stage's patch and lists for its final database (or `ECO1_FROZEN_DB`) |
+| `make eco1-frozen-check`, `make eco1-frozen-fails` | the frozen check alone on that database, and on a copy with one released cell moved, where it must fail |
+| `make signoff-eco1` | the stage to its final database, its views, `signoff run` of `signoff/shrx_eco1.toml` and the project's checks on it (hours) |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
