@@ -237,4 +237,5 @@ signoff: views $(MACRO_VIEW)
 
 # ECO 1
 include eco/eco1.mk
+include eco/eco1_checks.mk
 include eco/eco1/unit.mk

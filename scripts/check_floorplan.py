@@ -155,7 +155,8 @@ def scan_loads(net):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SI":
                 loads.append(inst)
-            elif master_kind(inst).startswith("BUF"):
+            # After the tree, the shift hold repair puts delay cells into the chains
+            elif master_kind(inst).startswith(("BUF", "HB")):
                 pending.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal() and o.getNet())
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT":

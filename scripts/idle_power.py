@@ -9,11 +9,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "shrx_tb.sv"
 WRAPPER = ROOT / "tests" / "power" / "power_bench.sv"
-MACRO_MODEL = ROOT / "model" / "fakeregfile_128x64.sv"
 SESSION = ROOT / "scripts" / "idle_power.tcl"
-CASES = ROOT / "tests" / "cases"
+
+# Bench, macro model and cases, in the project or in a patched copy of it
+BENCH = Path("tb") / "shrx_tb.sv"
+MACRO_MODEL = Path("model") / "fakeregfile_128x64.sv"
+CASES = Path("tests") / "cases"
 PERIOD_NS = 1.0
 EDGE_OFFSET_NS = 0.25  # window ends sit a quarter period ahead of a dsp edge
 BUILD_TIMEOUT_S = 3600
@@ -48,6 +50,8 @@ def arguments():
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--liberty", required=True, help="space-separated Liberty files of the typical corner, macros included")
     parser.add_argument("--model-liberty", required=True, help="space-separated standard-cell Liberty files for the cell models")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder that holds the bench, the macro model and the cases: the project or a patched copy")
     parser.add_argument("--workload-case", default="workload")
     parser.add_argument("--idle-case", default="port_down")
     parser.add_argument("--workload-cycles", type=int, default=1000, help="length of the full-load window")
@@ -125,8 +129,8 @@ def cell_models(liberty_files, netlist, folder):
 
 
 # SIMULATION
-def build_bench(netlist, models, folder):
-    sources = models + [MACRO_MODEL, netlist, BENCH, WRAPPER]
+def build_bench(netlist, models, folder, design):
+    sources = models + [design / MACRO_MODEL, netlist, design / BENCH, WRAPPER]
 
     # The cell models' own signals begin with an underscore. Without them in the dump the simulator
     # leaves out the scopes of most cells, and the timer, which annotates pins, sees only nets.
@@ -149,8 +153,8 @@ def build_bench(netlist, models, folder):
     return binary
 
 
-def bench_run(binary, case, folder, window=None):
-    command = [str(binary), f"+test={case}"]
+def bench_run(binary, case, folder, cases_argument, window=None):
+    command = [str(binary), f"+test={case}"] + cases_argument
     if window:
         first, last = window
         dump = folder / f"{case}.vcd"
@@ -176,8 +180,8 @@ def read_hex(path):
             for word in line.split()]
 
 
-def workload_window(case, cycles):
-    params = read_hex(CASES / case / "params.hex")
+def workload_window(cases, case, cycles):
+    params = read_hex(cases / case / "params.hex")
     first, last = params[5], params[6]
     if first == 0 or last - first + 1 < cycles:
         raise Unmeasured(f"the case {case} has no throughput window of {cycles} cycles")
@@ -186,9 +190,9 @@ def workload_window(case, cycles):
 
 # Line c of a stream file is sampled at edge c + 1, so a run of lines [a, b) with both valid bits low
 # and both resets released keeps the ports down from edge a + 1 to edge b.
-def idle_window(case, settle):
-    dsp = read_hex(CASES / case / "dsp.hex")
-    tone = read_hex(CASES / case / "tone.hex")
+def idle_window(cases, case, settle):
+    dsp = read_hex(cases / case / "dsp.hex")
+    tone = read_hex(cases / case / "tone.hex")
     down = [not (d >> 128 & 1) and not (t >> 128 & 1) and (d >> 129 & 1) and (t >> 129 & 1)
             for d, t in zip(dsp, tone)]
     best = (0, 0)
@@ -329,22 +333,36 @@ def main():
         print(f"idle_power: FAIL: the standard-cell Liberty files are of corner {corner}, not {options.corner}")
         return 1
 
+    # A copy's bench reads its own cases only when told with +cases; without it, it reads the project's.
+    design = options.sources.resolve()
+    cases = design / CASES
+    for path in (design / BENCH, design / MACRO_MODEL, cases):
+        if not path.exists():
+            print(f"idle_power: FAIL: cannot read {path}")
+            return 1
+    cases_argument = []
+    if design != ROOT:
+        if '"cases=%s"' not in (design / BENCH).read_text():
+            print(f"idle_power: FAIL: the bench {design / BENCH} takes no +cases, so it would read {ROOT / CASES}")
+            return 1
+        cases_argument = [f"+cases={cases}"]
+
     try:
         # Windows, from the case files
-        workload = workload_window(options.workload_case, options.workload_cycles)
-        ports_down, idle = idle_window(options.idle_case, options.settle_cycles)
+        workload = workload_window(cases, options.workload_case, options.workload_cycles)
+        ports_down, idle = idle_window(cases, options.idle_case, options.settle_cycles)
 
         # Netlist simulation
         options.build.mkdir(parents=True, exist_ok=True)
         options.netlist_used = options.netlist or write_netlist(options.odb, options.build)
         models = cell_models(model_liberty, options.netlist_used, options.build)
-        binary = build_bench(options.netlist_used, models, options.build)
+        binary = build_bench(options.netlist_used, models, options.build, design)
         verdicts = {}
         dumps = {}
         pulses = {}
         for case, window in ((options.workload_case, workload), (options.idle_case, idle)):
-            verdicts[case] = bench_run(binary, case, options.out)
-            raw = bench_run(binary, case, options.out, window)
+            verdicts[case] = bench_run(binary, case, options.out, cases_argument)
+            raw = bench_run(binary, case, options.out, cases_argument, window)
             dumps[case] = options.out / f"{case}_clean.vcd"
             pulses[case] = clean_dump(raw, dumps[case])
             raw.unlink()
@@ -363,6 +381,7 @@ def main():
     # REPORT
     problems = []
     print(f"Netlist simulated: {options.netlist_used}")
+    print(f"Bench {design / BENCH}, cases {cases}")
     for case in power:
         unannotated = power[case]["unannotated"]
         if options.spef and unannotated is None:
@@ -453,6 +472,7 @@ def main():
     write_record(options, [
         "Idle power ratio",
         f"netlist simulated: {options.netlist_used}",
+        f"bench: {design / BENCH}, cases: {cases}",
         f"power analysis on: {options.odb or options.netlist_used}, parasitics: {power[options.workload_case]['parasitics']}",
         f"corner: {corner} (standard-cell Liberty files)" + (f", with {', '.join(untagged)}" if untagged else ""),
         f"activity, full load: {activity[options.workload_case]}",

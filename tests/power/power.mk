@@ -2,8 +2,10 @@
 # ODB, SPEF and NETLIST choose the inputs on make's command line, and without ODB both reports take the
 # routed database with its SPEF and netlist. Without a SPEF the wires are estimated from placement, and
 # without a NETLIST the simulated netlist is written from the database. An empty ODB gives the idle power
-# of the netlist alone, without parasitics.
+# of the netlist alone, without parasitics. POWER_SOURCES names a patched copy of the project whose bench,
+# macro model and cases the idle power run takes instead of the project's own.
 POWER_BUILD = build/power
+POWER_SOURCES =
 POWER_LIBERTY = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: clock-tree-report clock-tree-report-fails idle-power idle-power-fails
@@ -30,7 +32,7 @@ CLOCK_TREE_REPORT_UNBUILT = python3 scripts/clock_tree_report.py --odb $(FLOW_RE
 IDLE_POWER = python3 scripts/idle_power.py $(if $(POWER_ODB),--odb $(POWER_ODB)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	$(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) \
 	--liberty "$(call POWER_LIBERTY,TC_NLDM_LIB_FILES) $(call POWER_LIBERTY,ADDITIONAL_LIBS)" \
-	--model-liberty "$(call POWER_LIBERTY,TC_NLDM_LIB_FILES)"
+	--model-liberty "$(call POWER_LIBERTY,TC_NLDM_LIB_FILES)"$(if $(POWER_SOURCES), --sources $(POWER_SOURCES))
 
 # SKEW AND INSERTION DELAY
 clock-tree-report:

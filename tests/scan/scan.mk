@@ -2,6 +2,8 @@ SCAN_BUILD = build/scan_sim
 SCAN_CORES = 2
 NETLIST ?= $(SCAN_BUILD)/3_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_WORK)/reports/asap7/shrx/base/scan_chains.txt
+# Registers that an ECO added to the chains, which the chain report does not list
+SCAN_CHAIN_ADDED ?=
 SCAN_CUT_CHAIN = 3
 SCAN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -49,9 +51,9 @@ $(SCAN_BUILD)/%/obj/Vscan_flush_tb: $(SCAN_BUILD)/%/netlist.v $(SCAN_BUILD)/%/ph
 
 # The bench reads each chain's length and polarity from the trace, which is written only when every
 # chain passes its netlist checks.
-$(SCAN_BUILD)/flush/chains.args: $(SCAN_BUILD)/flush/netlist.v tests/scan/scan_chains.py $(SCAN_MODELS)
+$(SCAN_BUILD)/flush/chains.args: $(SCAN_BUILD)/flush/netlist.v tests/scan/scan_chains.py $(SCAN_MODELS) $(SCAN_CHAIN_ADDED)
 	rm -f $@
-	python3 tests/scan/scan_chains.py --netlist $< --models $(SCAN_MODELS) \
+	python3 tests/scan/scan_chains.py --netlist $< --models $(SCAN_MODELS)$(if $(SCAN_CHAIN_ADDED), --added $(SCAN_CHAIN_ADDED)) \
 		$(if $(SCAN_CHAIN_REPORT),--report $(SCAN_CHAIN_REPORT)) --args $@ > $(SCAN_BUILD)/flush/chains.log 2>&1; \
 		status=$$?; cat $(SCAN_BUILD)/flush/chains.log; exit $$status
 

@@ -378,7 +378,12 @@ def read_chain_report(path):
     return chains
 
 
-def check(design, chain_count, report_path):
+def read_added(path):
+    with open(path) as handle:
+        return {line.strip().lstrip("\\") for line in handle if line.strip()}
+
+
+def check(design, chain_count, report_path, added=frozenset()):
     failures = []
     chains = []
     for index in range(chain_count):
@@ -401,6 +406,9 @@ def check(design, chain_count, report_path):
     doubled = [flop.name for flop in scan_flops if on_chain[id(flop)] > 1]
     if doubled:
         failures.append("%d scan flops are on two chains, first %s" % (len(doubled), doubled[0]))
+    absent = sorted(added - {flop.name for flop in scan_flops})
+    if absent:
+        failures.append("%d added registers are no scan flops of the netlist, first %s" % (len(absent), absent[0]))
 
     for flop in scan_flops:
         driver, inversions = design.through_buffers(flop.net("SE"))
@@ -439,15 +447,17 @@ def check(design, chain_count, report_path):
                                     % (index, last.name, start.name))
                     break
 
+        # Added registers may sit anywhere in a chain, but the report's flops keep their order.
+        reported = [flop.name for flop in flops if flop.name not in added]
         if report is not None:
             expected = report.get(index, [])
-            if [name for clock, name in expected] != [flop.name for flop in flops]:
+            if [name for clock, name in expected] != reported:
                 failures.append("chain %d differs from the flow's chain report (%d flops there, %d here)"
-                                % (index, len(expected), len(flops)))
+                                % (index, len(expected), len(reported)))
             elif {clock for clock, name in expected} != domains:
                 failures.append("chain %d is on %s in the flow's chain report and on %s here"
                                 % (index, ",".join(sorted({c for c, n in expected})), domain))
-        rows.append((index, domain, len(flops), invert, last.name if last else "-"))
+        rows.append((index, domain, len(flops), len(flops) - len(reported), invert, last.name if last else "-"))
     return chains, rows, failures
 
 
@@ -457,21 +467,35 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--report", help="the flow's scan_chains.txt")
+    parser.add_argument("--added", help="names of registers that an ECO added, which the report does not list")
     parser.add_argument("--args", help="plusargs for the flush bench, written when every check passes")
+    parser.add_argument("--write-report", help="the traced chains in the form of the flow's report, written when every"
+                        " check passes")
     options = parser.parse_args()
 
     try:
+        added = read_added(options.added) if options.added else set()
         design = Design(Netlist(options.netlist), read_pin_directions(options.models))
-        chains, rows, failures = check(design, options.chains, options.report)
+        chains, rows, failures = check(design, options.chains, options.report, added)
     except (NetlistError, OSError) as error:
         print("SCAN CHAINS FAIL: %s" % error)
         return 1
 
-    print("%-5s  %-8s  %6s  %-9s  %s" % ("chain", "domain", "flops", "scan_out", "last flop"))
-    for index, domain, length, invert, last in rows:
-        print("%-5d  %-8s  %6d  %-9s  %s" % (index, domain, length, "inverted" if invert else "direct", last))
+    if options.added:
+        print("%-5s  %-8s  %6s  %6s  %-9s  %s" % ("chain", "domain", "flops", "added", "scan_out", "last flop"))
+    else:
+        print("%-5s  %-8s  %6s  %-9s  %s" % ("chain", "domain", "flops", "scan_out", "last flop"))
+    for index, domain, length, extra, invert, last in rows:
+        polarity = "inverted" if invert else "direct"
+        if options.added:
+            print("%-5d  %-8s  %6d  %6d  %-9s  %s" % (index, domain, length, extra, polarity, last))
+        else:
+            print("%-5d  %-8s  %6d  %-9s  %s" % (index, domain, length, polarity, last))
     if options.report:
         print("chain order checked against %s" % options.report)
+    if options.added:
+        print("%d added registers listed in %s, %d of them on the chains"
+              % (len(added), options.added, sum(row[3] for row in rows)))
     for failure in failures:
         print("SCAN CHAINS FAIL: %s" % failure)
     if failures:
@@ -480,8 +504,13 @@ def main():
     total = sum(row[2] for row in rows)
     if options.args:
         with open(options.args, "w") as handle:
-            for index, domain, length, invert, last in rows:
+            for index, domain, length, extra, invert, last in rows:
                 handle.write("+length%d=%d +invert%d=%d\n" % (index, length, index, invert))
+    if options.write_report:
+        with open(options.write_report, "w") as handle:
+            for index, domain, length, extra, invert, last in rows:
+                for flop in chains[index][0]:
+                    handle.write("%d %s %s\n" % (index, domain, flop.name))
     print("SCAN CHAINS PASS: %d chains, %d scan flops, each from scan_in to scan_out in one clock domain"
           % (len(rows), total))
     return 0

@@ -144,9 +144,16 @@ Open:
   hold at FF is the released +0.8 ps into a ring macro (aim 5 ps), which the stage does not
   repair. The round bits sit after their step registers (dsp chains 2 to 5 gain 2, 5, 5 and
   4 flops), not at the chains' ends as the plan and review row U9 say.
+- The project's own checks of 1.1 (`make eco1-own-checks`) ran on the repaired database of
+  the stage, before routing (record `runs/eco1_own_checks_repair.rst`). Six passed: the scan
+  flush through all eight chains (7,722 flops), the controller simulation on the repaired and
+  the patched synthesized netlist, the macro collision test, and on wires estimated from
+  placement the clock-tree report and the idle power (12.15% on the patched workload). Two
+  failed: the floorplan check, because the dsp chains are 1,218 to 1,223 flops long (U9), and
+  the four-state run, which Icarus cannot compile on the patched `mimo_update`.
 - Not run for 1.1: detailed routing, extraction, the final steps, the frozen table of
-  `signoff/shrx_eco1.toml`, shift-mode timing, the scan flush, and `make signoff` of
-  `shrx_eco1`.
+  `signoff/shrx_eco1.toml`, shift-mode timing, the project's own checks on a routed
+  database, and `make signoff` of `shrx_eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
@@ -236,6 +243,7 @@ and Python 3.
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 | `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
 | `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
+| `make eco1-own-checks` | the project's own checks on the ECO's final database, with the RTL, bench and cases of the patched copy; `ECO1_CHECK_ODB`, `ECO1_CHECK_NETLIST`, `ECO1_CHECK_SPEF` and `ECO1_CHECK_SYNTH` point them elsewhere |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
