@@ -156,8 +156,16 @@ Open:
   with the 4,010 removed cells and the 16 round bits excepted (`make eco1-frozen-check
   ECO1_FROZEN_DB=...`), and it failed on a copy with one released cell moved
   (`make eco1-frozen-fails`).
+- The project's own checks of 1.1 (`make eco1-own-checks`) ran on the repaired database of
+  the stage, before routing (record `runs/eco1_own_checks_repair.rst`). Six passed: the scan
+  flush through all eight chains (7,722 flops), the controller simulation on the repaired and
+  the patched synthesized netlist, the macro collision test, and on wires estimated from
+  placement the clock-tree report and the idle power (12.15% on the patched workload). Two
+  failed: the floorplan check, because the dsp chains of that database (round bits still
+  mid-chain) were 1,218 to 1,223 flops long (U9), and the four-state run, which Icarus cannot
+  compile on the patched `mimo_update`.
 - Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing at
-  sign-off, the scan flush on a routed database, and `make signoff-eco1`.
+  sign-off, the project's own checks on a routed database, and `make signoff-eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
@@ -251,6 +259,7 @@ and Python 3.
 | `make eco1-frozen` | the frozen exceptions of `signoff/shrx_eco1.toml`, from the stage's patch and lists for its final database (or `ECO1_FROZEN_DB`) |
 | `make eco1-frozen-check`, `make eco1-frozen-fails` | the frozen check alone on that database, and on a copy with one released cell moved, where it must fail |
 | `make signoff-eco1` | the stage to its final database, its views, `signoff run` of `signoff/shrx_eco1.toml` and the project's checks on it (hours) |
+| `make eco1-own-checks` | the project's own checks on the ECO's final database, with the RTL, bench and cases of the patched copy; `ECO1_CHECK_ODB`, `ECO1_CHECK_NETLIST`, `ECO1_CHECK_SPEF` and `ECO1_CHECK_SYNTH` point them elsewhere |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
 its inputs changes.
