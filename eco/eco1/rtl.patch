@@ -18,9 +18,9 @@ Release 1.1: the MIMO update rounds to nearest through a round bit per step entr
    logic [4:0]                   shift;
    logic signed [STEP_WIDTH-1:0] step [4][4];
  
-+  // The round bits are packed, so that synthesis does not take them as a memory. One more memory in
-+  // this module changed how the step and accumulator words were grouped, and with it their flop names.
-+  logic [3:0][3:0]              round_bit;  // bit shift-1 of sum <<< 8, 0 below a shift of 9
++  // The round bits are one vector, entry 4i+j, so that synthesis does not take them as a memory. One more
++  // memory in this module changed how the step and accumulator words were grouped, and their flop names.
++  logic [15:0]                  round_bit;  // bit shift-1 of sum <<< 8, 0 below a shift of 9
 +
    assign shift = blind_sum ? blind_shift : mimo_shift;
  
@@ -30,7 +30,7 @@ Release 1.1: the MIMO update rounds to nearest through a round bit per step entr
      for (int i = 0; i < 4; i++) begin
        for (int j = 0; j < 4; j++) begin
          step[i][j] <= scale(sum[i][j], shift);
-+        round_bit[i][j] <= rounding(sum[i][j], shift);
++        round_bit[4*i+j] <= rounding(sum[i][j], shift);
        end
      end
    end
@@ -41,7 +41,7 @@ Release 1.1: the MIMO update rounds to nearest through a round bit per step entr
 -        unsaturated[i][j] = 25'(accumulator[i][j]) + 25'(step[i][j]);
 +        // The round bit enters as the carry out of an extra low bit, which is set in the accumulator.
 +        // As a third addend it gave synthesis a three-input sum with one more carry-save level.
-+        unsaturated[i][j] = 25'(({25'(accumulator[i][j]), 1'b1} + {25'(step[i][j]), round_bit[i][j]}) >> 1);
++        unsaturated[i][j] = 25'(({25'(accumulator[i][j]), 1'b1} + {25'(step[i][j]), round_bit[4*i+j]}) >> 1);
          updated[i][j] = saturate(unsaturated[i][j]);
          negated[i][j] = saturate(-unsaturated[i][j]);
        end
