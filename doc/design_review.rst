@@ -412,12 +412,12 @@ do not exist yet are marked planned.
        the chains' ends. The way from a chain's end to its round bits and back
        has a buffer at each end, so that the functional nets there carry one
        input pin.
-     - ``make eco1-stage`` and ``make eco1-scan-sim`` in run eco1_stage_chains
+     - ``make eco1-stage`` and ``make eco1-stage-scan-sim`` in run eco1_stage_chains
        (after global routing and repair, not detail-routed): chains 0 and 1 go from
        1,218 to 1,220 flops and chains 2 to 5 to 1,221, and the scan flush passes
        through all eight chains (7,722 flops) of the repaired database's netlist.
        A copy with the scan input of ``round_bit[0]`` cut fails the trace and the
-       flush on chain 1 (``make eco1-scan-sim-fails``). Planned: the flush on the
+       flush on chain 1 (``make eco1-stage-scan-sim-fails``). Planned: the flush on the
        routed database of 1.1
    * - U10
      - The frozen table of the plan excepted only the removed gates and the new

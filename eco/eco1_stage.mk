@@ -28,7 +28,7 @@ define eco1_session
 endef
 
 .PHONY: eco1-start eco1-synth-check eco1-synth eco1-cones eco1-edit eco1-place eco1-grt eco1-repair eco1-stage \
-	eco1-route eco1-final eco1-verify eco1-frozen eco1-scan-sim eco1-scan-sim-fails
+	eco1-route eco1-final eco1-verify eco1-frozen eco1-stage-scan-sim eco1-stage-scan-sim-fails
 
 # START
 # The released database, extraction and constraints go into the stage's own results folder, so that the
@@ -208,12 +208,12 @@ ECO1_SCAN = $(ECO1_WORK)/scan_sim
 ECO1_SCAN_CHAINS = $(ECO1_RESULTS)/eco1_1_edit_scan_chains.txt
 ECO1_SCAN_CUT = u_mimo_update.round_bit[0]
 
-eco1-scan-sim: $(ECO1_VERIFY)/eco1_4_repair.v
+eco1-stage-scan-sim: $(ECO1_VERIFY)/eco1_4_repair.v
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(ECO1_SCAN) NETLIST=$< SCAN_CHAIN_REPORT=$(ECO1_SCAN_CHAINS)
 
-eco1-scan-sim-fails: $(ECO1_VERIFY)/eco1_4_repair.v
+eco1-stage-scan-sim-fails: $(ECO1_VERIFY)/eco1_4_repair.v
 	chain=$$(tr -d '\\' < $(ECO1_SCAN_CHAINS) | awk -v name='$(ECO1_SCAN_CUT)' 'index($$3, name "$$") == 1 {print $$1}'); \
-		test -n "$$chain" || { echo "eco1-scan-sim-fails: $(ECO1_SCAN_CUT) is on no chain"; exit 1; }; \
+		test -n "$$chain" || { echo "eco1-stage-scan-sim-fails: $(ECO1_SCAN_CUT) is on no chain"; exit 1; }; \
 		$(MAKE) --no-print-directory scan-sim-fails SCAN_BUILD=$(ECO1_SCAN) NETLIST=$< \
 			SCAN_CHAIN_REPORT=$(ECO1_SCAN_CHAINS) SCAN_CUT_CHAIN=$$chain SCAN_CUT_FLOP='$(ECO1_SCAN_CUT)'
 

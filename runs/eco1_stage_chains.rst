@@ -3,7 +3,7 @@ ECO 1: the round bits at the ends of the dsp chains
 
 ``make eco1-stage ECO1_RELEASED=...`` on run r10's routed database with the scripts of the commit
 that adds this record, four threads, through the repair after global routing and ``eco1-verify``,
-then ``make eco1-scan-sim`` and ``make eco1-scan-sim-fails`` on the netlist of the repaired
+then ``make eco1-stage-scan-sim`` and ``make eco1-stage-scan-sim-fails`` on the netlist of the repaired
 database. The patch, the cones and the synthesis are those of the run recorded in *ECO 1: the
 stage with the real patch, judged at global route and after the repair*, and the stage reused
 them. Detailed routing, extraction and sign-off were not run, so every slack here is the stage's
@@ -70,9 +70,9 @@ Change
 - The place step leaves the stitched scan pins out of the start places. Otherwise a round bit
   would count its scan input's net, whose centre is a chain's end, as one of its three nets. It
   reports the scan wire from each stitched pin to its net's driver.
-- ``make eco1-scan-sim`` runs the project's scan flush on the repaired database's netlist in a
+- ``make eco1-stage-scan-sim`` runs the project's scan flush on the repaired database's netlist in a
   folder of its own, checked against the chain order that the edit step writes
-  (``eco1_1_edit_scan_chains.txt``). ``make eco1-scan-sim-fails`` cuts the scan input of
+  (``eco1_1_edit_scan_chains.txt``). ``make eco1-stage-scan-sim-fails`` cuts the scan input of
   ``round_bit[0]`` in a copy (``tests/scan/cut_chain.py --flop``) and requires both the trace
   and the flush to fail on its chain.
 

@@ -146,8 +146,8 @@ Open:
 - The round bits sit at the ends of the six dsp chains, as the plan and review row U9 say:
   chains 0 and 1 go from 1,218 to 1,220 flops and chains 2 to 5 to 1,221. The scan flush
   passes through all eight chains (7,722 flops) of the repaired database's netlist
-  (`make eco1-scan-sim`), and fails on chain 1 of a copy with one round bit's scan input cut
-  (`make eco1-scan-sim-fails`). Read by hand with the shift constraints on the same
+  (`make eco1-stage-scan-sim`), and fails on chain 1 of a copy with one round bit's scan input cut
+  (`make eco1-stage-scan-sim-fails`). Read by hand with the shift constraints on the same
   database, hold into the round bits' scan inputs is +10.8 ps at FF.
 - The sign-off configuration of 1.1 (`signoff/shrx_eco1.toml`) is complete, with a frozen
   table on the released database and goals on the ECO's size, and `make signoff-eco1` runs
@@ -162,8 +162,10 @@ Open:
   the patched synthesized netlist, the macro collision test, and on wires estimated from
   placement the clock-tree report and the idle power (12.15% on the patched workload). Two
   failed: the floorplan check, because the dsp chains of that database (round bits still
-  mid-chain) were 1,218 to 1,223 flops long (U9), and the four-state run, which Icarus cannot
-  compile on the patched `mimo_update`.
+  mid-chain) were 1,218 to 1,223 flops long (U9), and the four-state run, which Icarus could
+  not compile on the patched `mimo_update`. The round bits are now one vector in the RTL
+  patch, and the four-state run passes on the patched RTL (96 signals known); the other
+  checks have not been rerun since.
 - Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing at
   sign-off, the project's own checks on a routed database, and `make signoff-eco1`.
 
@@ -255,7 +257,7 @@ and Python 3.
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 | `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
 | `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
-| `make eco1-scan-sim`, `make eco1-scan-sim-fails` | the scan flush on the ECO stage's repaired database, and on a copy with one round bit's scan input cut, which must fail |
+| `make eco1-stage-scan-sim`, `make eco1-stage-scan-sim-fails` | the scan flush on the ECO stage's repaired database, and on a copy with one round bit's scan input cut, which must fail |
 | `make eco1-frozen` | the frozen exceptions of `signoff/shrx_eco1.toml`, from the stage's patch and lists for its final database (or `ECO1_FROZEN_DB`) |
 | `make eco1-frozen-check`, `make eco1-frozen-fails` | the frozen check alone on that database, and on a copy with one released cell moved, where it must fail |
 | `make signoff-eco1` | the stage to its final database, its views, `signoff run` of `signoff/shrx_eco1.toml` and the project's checks on it (hours) |
