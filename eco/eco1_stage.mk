@@ -8,6 +8,7 @@ ECO1_RELEASED ?= $(FLOW_RESULTS)
 
 ECO1_WORK = build/eco1_stage
 ECO1_CORES = 4
+ECO1_ROUTE_CORES = 8
 ECO1_FLOW = $(abspath $(ECO1_WORK)/flow)
 ECO1_RESULTS = $(ECO1_FLOW)/results/asap7/shrx/base
 ECO1_LOGS = $(ECO1_FLOW)/logs/asap7/shrx/base
@@ -133,19 +134,30 @@ $(ECO1_RESULTS)/eco1_4_repair.odb: $(ECO1_STAMPS)/repair.sha | $(ECO1_RESULTS)/e
 	$(call eco1_session,eco1_repair,,REPAIR)
 
 # DETAILED ROUTING, EXTRACTION AND FINISHING
-# Not yet run. Detailed routing uses the flow's ECO retries, whose handled stops (DRT-1231) the log may
-# show; the finishing steps are the flow's own, in a work folder of release 1.1 that holds the routed
+# Detailed routing runs on 8 threads, first on the ECO's nets alone and, where that fails, in a new session
+# on every signal net (eco/eco1_route.tcl); eco1_route_last.log is the session that counts. The finishing
+# steps are the flow's own, in a work folder of release 1.1 that holds the routed
 # database as its 5_route.odb and the patched synthesis as its 1_2_yosys.v.
 $(ECO1_STAMPS)/route.sha: $(ECO1_STAMPS)/repair.sha FORCE
 	$(call write_stamp,$(ECO1_STAMPS)/repair.sha eco/eco1_route.tcl flow/eco_route.tcl flow/port_nets.tcl)
 
 $(ECO1_RESULTS)/eco1_5_route.odb: $(ECO1_STAMPS)/route.sha | $(ECO1_RESULTS)/eco1_4_repair.odb
 	rm -f $(ECO1_RESULTS)/eco1_[5-9]*
-	$(ECO1_ORFS) WORK_HOME=$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_route \
-		> /dev/null 2>&1 || true
-	grep -q "^ECO1 ROUTE written" $(ECO1_LOGS)/eco1_route.log
-	grep -q -E "^ECO ROUTE routed on try" $(ECO1_LOGS)/eco1_route.log
-	! grep -E "^\[ERROR" $(ECO1_LOGS)/eco1_route.log | grep -v "^\[ERROR DRT-1231\]"
+	rm -f $(ECO1_LOGS)/eco1_route*.log
+	$(ECO1_ORFS) NUM_CORES=$(ECO1_ROUTE_CORES) WORK_HOME=$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl \
+		RUN_LOG_NAME_STEM=eco1_route > /dev/null 2>&1 || true
+	if ! grep -q "^ECO1 ROUTE written" $(ECO1_LOGS)/eco1_route.log; then \
+	  grep "^ECO1 ROUTE" $(ECO1_LOGS)/eco1_route.log | tail -1; \
+	  echo "eco1: incremental routing failed, rerouting every signal net in a new session"; \
+	  $(ECO1_ORFS) NUM_CORES=$(ECO1_ROUTE_CORES) WORK_HOME=$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl \
+	    RUN_LOG_NAME_STEM=eco1_route_all ECO1_ROUTE_ALL=1 > /dev/null 2>&1 || true; \
+	  cp $(ECO1_LOGS)/eco1_route_all.log $(ECO1_LOGS)/eco1_route_last.log; \
+	else \
+	  cp $(ECO1_LOGS)/eco1_route.log $(ECO1_LOGS)/eco1_route_last.log; \
+	fi
+	grep -q "^ECO1 ROUTE written" $(ECO1_LOGS)/eco1_route_last.log
+	grep -q -E "^ECO ROUTE routed on try" $(ECO1_LOGS)/eco1_route_last.log
+	! grep -E "^\[ERROR" $(ECO1_LOGS)/eco1_route_last.log | grep -v "^\[ERROR DRT-1231\]"
 
 $(ECO1_RESULTS)/eco1_5_route.spef: $(ECO1_RESULTS)/eco1_5_route.odb eco/eco1_extract.tcl
 	$(call eco1_session,eco1_extract,,EXTRACT)
