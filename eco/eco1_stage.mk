@@ -49,6 +49,7 @@ $(ECO1_RELEASED_NETLIST): $(ECO1_RELEASED)/1_2_yosys.v
 	cp $< $@
 
 $(ECO1_LAYOUT_NETLIST): $(ECO1_START).odb eco/eco1_netlist.tcl
+	mkdir -p $(@D)
 	ECO1_ODB=$< ECO1_NETLIST=$@ openroad -exit -no_splash -threads 1 eco/eco1_netlist.tcl > $(ECO1_WORK)/released/layout.log 2>&1
 	grep -q "^ECO1 NETLIST written" $(ECO1_WORK)/released/layout.log
 

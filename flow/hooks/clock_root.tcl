@@ -1,7 +1,7 @@
 # CLOCK ROOTS
 # Each fast controller (select, branch gates and its own flops) is placed at the middle of its domain's
 # registers, and its clock comes from the pin through one SLVT driver beside the pin. The trunk nets carry a
-# rule of triple width and double spacing, and the router keeps every clock net above the leaves on M6 and M7
+# rule of triple width and triple spacing, and the router keeps every clock net above the leaves on M6 and M7
 # (flow/hooks/pre_global_route.tcl). At about 4 ohm/um for a triple-width M6 or M7 wire, the 200 um from a
 # pin to the middle of the core add some 20 ps, less than a repeater would, so a repeater is only placed
 # every 300 um and none of the trunks here gets one. Left to the placer, the selects sat between the
@@ -15,8 +15,11 @@ set trunk_spacing [expr {300 * $dbu}]
 # The rule covers M6 and M7 alone. Taken on every layer, it widened the M5 landings of the trunks' via stacks,
 # and detailed routing of run r06 stalled on 30 Rect Only violations on M5. The width is three times the
 # least, since the kit forbids an even multiple on M6 and M7 (rules M6.W.3 and M7.W.3 at the scan_clk
-# trunk of run r08).
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
+# trunk of run r08). The spacing is three times the least as well: the kit's spacing table asks 72 nm beside
+# a wire wider than 33 nm, the router keeps a rule's spacing in place of the table's, and at twice the least
+# (64 nm) run r13 left a signal wire 64 nm from the scan_clk trunk on M6 (rule Metal_Spacing/M6 of the
+# sign-off). On the 64 nm track pitch both 72 nm and 96 nm leave the same two tracks free beside the trunk.
+create_ndr -name clock_trunk -spacing {M6:M7 *3} -width {M6:M7 *3}
 
 proc clock_root_registers {net} {
   set registers {}
