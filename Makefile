@@ -14,7 +14,7 @@ SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early check-floorplan-fails eco-route-test picture ci signoff views own-checks macro-view unit-sizes
+.PHONY: help cases model-check bench function early check-floorplan-fails eco-route-test picture ci signoff signoff-release signoff-release-checks views own-checks macro-view unit-sizes
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -228,7 +228,18 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED: $(OWN_CHECKS) testmode-sim-synthesized"
 
+# Release 1.0.1 on the flow's own database, then release 1.1 by the ECO stage on that database. Every part
+# runs; the target fails at the end if one of them failed. signoff-release runs release 1.0.1 alone.
 signoff: views $(MACRO_VIEW)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: views $(MACRO_VIEW)
+	$(MAKE) --no-print-directory signoff-release-checks
+
+signoff-release-checks:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/shrx -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

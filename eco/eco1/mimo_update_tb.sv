@@ -269,9 +269,9 @@ module mimo_update_tb;
               fail($sformatf("cycle %0d: step(%0d,%0d) of sum %0d at shift %0d is %0d, not %0d", cycle, i, j,
                 x[i][j], shift, longint'(dut.step[i][j]), truncated));
             end
-            if (longint'(dut.round_bit[4*i+j]) != round_bit) begin
+            if (longint'(dut.round_carry[i][j]) != round_bit) begin
               fail($sformatf("cycle %0d: round bit (%0d,%0d) of sum %0d at shift %0d is %0d, not %0d", cycle, i,
-                j, x[i][j], shift, dut.round_bit[4*i+j], round_bit));
+                j, x[i][j], shift, dut.round_carry[i][j], round_bit));
             end
           end
         end

@@ -14,13 +14,23 @@ Release 1.1: the MIMO update rounds to nearest through a round bit per step entr
    // SLICER AND ERROR
  
    // The blind error is y inside the slicer amplitude, -y outside it and 0 on it. It is found
-@@ -361,12 +367,19 @@
+@@ -361,12 +367,28 @@
    logic [4:0]                   shift;
    logic signed [STEP_WIDTH-1:0] step [4][4];
  
-+  // The round bits are one vector, entry 4i+j, so that synthesis does not take them as a memory. One more
-+  // memory in this module changed how the step and accumulator words were grouped, and their flop names.
-+  logic [15:0]                  round_bit;  // bit shift-1 of sum <<< 8, 0 below a shift of 9
++  // The round bits are packed, so that synthesis does not take them as a memory. One more memory in
++  // this module changed how the step and accumulator words were grouped, and with it their flop names.
++  // Each bit has a process of its own and is read through an unpacked copy, since a simulator may not
++  // index a packed array of two dimensions by a loop variable.
++  logic [3:0][3:0]              round_bit;  // bit shift-1 of sum <<< 8, 0 below a shift of 9
++  logic                         round_carry [4][4];
++
++  for (genvar i = 0; i < 4; i++) begin : g_round_row
++    for (genvar j = 0; j < 4; j++) begin : g_round_column
++      always_ff @(posedge clock) round_bit[i][j] <= rounding(sum[i][j], shift);
++      assign round_carry[i][j] = round_bit[i][j];
++    end
++  end
 +
    assign shift = blind_sum ? blind_shift : mimo_shift;
  
@@ -30,18 +40,17 @@ Release 1.1: the MIMO update rounds to nearest through a round bit per step entr
      for (int i = 0; i < 4; i++) begin
        for (int j = 0; j < 4; j++) begin
          step[i][j] <= scale(sum[i][j], shift);
-+        round_bit[4*i+j] <= rounding(sum[i][j], shift);
        end
      end
    end
-@@ -394,7 +407,9 @@
+@@ -394,7 +416,9 @@
    always_comb begin
      for (int i = 0; i < 4; i++) begin
        for (int j = 0; j < 4; j++) begin
 -        unsaturated[i][j] = 25'(accumulator[i][j]) + 25'(step[i][j]);
 +        // The round bit enters as the carry out of an extra low bit, which is set in the accumulator.
 +        // As a third addend it gave synthesis a three-input sum with one more carry-save level.
-+        unsaturated[i][j] = 25'(({25'(accumulator[i][j]), 1'b1} + {25'(step[i][j]), round_bit[4*i+j]}) >> 1);
++        unsaturated[i][j] = 25'(({25'(accumulator[i][j]), 1'b1} + {25'(step[i][j]), round_carry[i][j]}) >> 1);
          updated[i][j] = saturate(unsaturated[i][j]);
          negated[i][j] = saturate(-unsaturated[i][j]);
        end

@@ -49,7 +49,7 @@ eco1-unit: $(ECO1_RUNS)
 ECO1_WRONG_MIMO = no_round free_round wrapped_round derived_round
 ECO1_WRONG_TONE = low_closed high_closed
 
-sed_no_round = s/{25'(step\[i\]\[j\]), round_bit\[4\*i+j\]}/{25'(step[i][j]), 1'b0}/
+sed_no_round = s/{25'(step\[i\]\[j\]), round_carry\[i\]\[j\]}/{25'(step[i][j]), 1'b0}/
 sed_free_round = s/rounding(sum\[i\]\[j\], shift)/rounding((SUM_WIDTH+1)'(correlation[i][j]), shift)/
 sed_wrapped_round = s/return shift >= 5'd9 \&\& /return /
 sed_derived_round = s/negated\[i\]\[j\] = saturate(-unsaturated\[i\]\[j\]);/negated[i][j] = saturate(-(25'(accumulator[i][j]) + 25'(step[i][j])));/
