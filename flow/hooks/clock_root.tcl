@@ -16,9 +16,9 @@ set trunk_spacing [expr {300 * $dbu}]
 # and detailed routing of run r06 stalled on 30 Rect Only violations on M5. The width is three times the
 # least, since the kit forbids an even multiple on M6 and M7 (rules M6.W.3 and M7.W.3 at the scan_clk
 # trunk of run r08). The spacing is three times the least as well: the kit's spacing table asks 72 nm beside
-# a wire wider than 33 nm, the router keeps a rule's spacing in place of the table's, and at twice the least
-# (64 nm) run r13 left a signal wire 64 nm from the scan_clk trunk on M6 (rule Metal_Spacing/M6 of the
-# sign-off). On the 64 nm track pitch both 72 nm and 96 nm leave the same two tracks free beside the trunk.
+# a wire wider than 33 nm, and at twice the least (64 nm) run r13 left a signal wire 64 nm from the scan_clk
+# trunk on M6 (rule Metal_Spacing/M6 of the sign-off). Beside a trunk on the 64 nm track pitch, 72 nm and
+# 96 nm both bar the two nearest tracks on each side, where 64 nm barred one.
 create_ndr -name clock_trunk -spacing {M6:M7 *3} -width {M6:M7 *3}
 
 proc clock_root_registers {net} {
@@ -60,6 +60,53 @@ proc clock_root_clamp {x y} {
   set margin [expr {4 * $dbu}]
   return [list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
     [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]]
+}
+
+# The root between two straps of the grid, in x between M7 straps and in y between M6 straps. At three times
+# the least spacing a trunk bars five tracks, and where the dsp trunk landed 0.75 um from the VSS strap on M7
+# at x = 111.5 um (0.54 um wide), among the tree's other clock nets of the root, global routing could not
+# place them all (run r14: overflow on M6 and M7 in three cells at the dsp controller, the same with the
+# layers' reserve lowered). So the root goes to the middle of the gap between the straps on either side of
+# it, or of the nearer gap where it lies on a strap. On this grid that moves the dsp root by 1.7 um in x
+# and 0.7 um in y, and the tone root by 1.1 and 2.4 um.
+proc clock_root_between_straps {value layer axis} {
+  global block dbu
+  set edges {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend edges [expr {$axis eq "x" ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+        }
+      }
+    }
+  }
+  # Straps that touch or overlap are one, and a gap under 2 um (between the two rails of a pair) is none.
+  set merged {}
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge low high
+    if {[llength $merged] && $low <= [lindex $merged end 1] + 2 * $dbu} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  set best ""
+  for {set index 1} {$index < [llength $merged]} {incr index} {
+    set low [lindex $merged [expr {$index - 1}] 1]
+    set high [lindex $merged $index 0]
+    set distance [expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {($low + $high) / 2}]]
+    }
+  }
+  if {$best eq ""} {
+    error "clock root: no gap between straps on $layer"
+  }
+  return [lindex $best 1]
 }
 
 # Buffers a clock from its source net along the path to a point, first across and then up or down, and
@@ -113,6 +160,11 @@ foreach {domain pin} {dsp dsp_clk tone tone_clk} {
     }
   }
   lassign [clock_root_clamp {*}[clock_root_center $registers]] root_x root_y
+  set centre [list $root_x $root_y]
+  set root_x [clock_root_between_straps $root_x M7 x]
+  set root_y [clock_root_between_straps $root_y M6 y]
+  puts [format "%s: root moved from (%.3f, %.3f) to (%.3f, %.3f) um, between the straps of M7 and M6" $pin \
+    {*}[lmap value [concat $centre $root_x $root_y] {expr {double($value) / $dbu}}]]
   set roots($domain) [list $root_x $root_y $select]
   lappend ::clock_root_gates {*}$gates
 
