@@ -93,9 +93,10 @@ Cause of the spacing fault
 
 The clock trunks carry a routing rule (``flow/hooks/clock_root.tcl``) of triple width and, until
 this run, double spacing on M6 and M7: 96 nm wide, 64 nm apart. The kit's spacing table asks
-72 nm beside any wire wider than 33 nm, and the router keeps the rule's spacing in place of the
-table's, so its own check found nothing and the sign-off's rule deck found a signal wire on the
-next track but one, 64 nm from the ``scan_clk`` trunk.
+72 nm beside any wire wider than 33 nm. The router ended at 0 violations with a signal wire on the
+next track but one, 64 nm from the ``scan_clk`` trunk, so it took the rule's 64 nm as enough there,
+and the sign-off's rule deck asked the table's 72 nm. Why the router's own check let it pass was
+not found out.
 
 A trial on a copy of r13's routed database looked for every wire within 72 nm of a trunk wire
 on M6 and M7 (15 nets, clock leaves among them; the sign-off named one, so the search counted
@@ -108,7 +109,8 @@ Fix
 ---
 
 The trunk rule now has triple spacing on M6 and M7 (96 nm), set where the rule is made, before
-the tree and the routing. Beside a trunk centred on a track of the 64 nm pitch, a spacing of
+the tree and the routing (commit 950d464). Beside a trunk centred on a track of the 64 nm pitch, a spacing of
 72 nm and one of 96 nm both bar the two nearest tracks on each side (a 32 nm wire on the second
 track lies 64 nm from the trunk, on the third 128 nm), so the rule bars no track that the table
-leaves free; at 64 nm it had left the second track open. Run r14 is the rebuild with it.
+leaves free; at 64 nm it had left the second track open. Run r14 was the rebuild with it, and its
+global routing then overflowed at the dsp controller (record r14); run r15 has the fix of that too.

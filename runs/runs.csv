@@ -13,3 +13,5 @@ r11_release_run,df4f214,5_4_eco_first (stopped: DRT-1231 on two untouched pins t
 eco1_stage_global_route,scripts of the commit that adds this row (ECO stage of release 1.1 on r10's routed database),eco1_4_repair (repair after incremental global routing; not detail-routed),80930 instances in the patched synthesis (80342 in the released one by the same count),not counted,not read,+5.1 (SS func on the stage's estimate; +11.2 into the changed registers),0,+0.8 (FF; released path into u_ring_a.bank[0]),0,not routed,210.76 x 140.40 (die 30354 um2)
 r12_release_run,bfc37eb,5_4_eco_first (stopped: 163 router violations left after the reroute of every signal net; no sign-off),80326,not counted,not read,-5.5 (flow view of the routed extraction before the ECO),not read,+3.9 (FF; same view),0,0 router after detailed routing; 163 in the ECO,210.76 x 140.40 (die 30354 um2)
 eco1_stage_chains,scripts of the commit that adds this row (ECO stage of release 1.1 on r10's routed database; round bits at the ends of the dsp chains),eco1_4_repair (repair after incremental global routing; not detail-routed),80930 instances in the patched synthesis (80342 in the released one by the same count),not counted,not read,+5.1 (SS func on the stage's estimate; +10.8 into the changed registers),0,+0.8 (FF; released path into u_ring_a.bank[0]),0,not routed,210.76 x 140.40 (die 30354 um2)
+r13_release_run,36f2ed5,sign-off (SIGNOFF FAIL on routing: one M6 spacing fault beside the scan_clk trunk; 27 items passed; every project check and view passed),80326,84106,not read,+11.8 (SS func and capture; sign-off slack),0,+5.1 (FF; sign-off slack),0,0 router; 1 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)
+r14_release_run,950d464,5_1_grt (stopped: GRT-0116 overflow 172 on M6 and M7 at the dsp controller),80326,not counted,not read,not read,not read,not read,45 on M6 and 127 on M7,not routed,210.76 x 140.40 (die 30354 um2)
