@@ -80,7 +80,7 @@ eco-route-test: place
 picture: place
 	openroad -python -exit scripts/layout_picture.py --odb $(PLACED_ODB) --out build/place.png
 
-ci: function place check-floorplan check-floorplan-fails early eco-route-test eco1-ci
+ci: function place check-floorplan check-floorplan-fails early eco-route-test four-state-fails eco1-ci
 
 # HAND-OFF VIEWS
 # The parasitics and timing model of each corner are written in a session of their own, since with both corners

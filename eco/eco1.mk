@@ -93,6 +93,8 @@ eco1-cases-check-fails:
 
 # CI
 # The ECO's lock, design and bench on the patched copy, the unit checks of its RTL, and the checks of the copy
-# and of its cases, each beside its failing input.
+# and of its cases, each beside its failing input; and the four-state reset run of the patched RTL (about a
+# minute and a half); the same run fails on a copy of release 1.0's RTL without a reset (four-state-fails).
 eco1-ci: eco1-copy-fails eco1-bench eco1-unit eco1-unit-fails eco1-cases-check
 	$(MAKE) --no-print-directory eco1-cases-check-fails
+	$(MAKE) --no-print-directory eco1-four-state
