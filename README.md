@@ -163,9 +163,13 @@ Open:
   placement the clock-tree report and the idle power (12.15% on the patched workload). Two
   failed: the floorplan check, because the dsp chains of that database (round bits still
   mid-chain) were 1,218 to 1,223 flops long (U9), and the four-state run, which Icarus could
-  not compile on the patched `mimo_update`. The round bits are now one vector in the RTL
-  patch, and the four-state run passes on the patched RTL (96 signals known); the other
-  checks have not been rerun since.
+  not compile on the patched `mimo_update`. The round bits stay a packed 4 by 4 array in the
+  RTL patch, each bit written by a process of its own and read through an unpacked copy
+  (`round_carry`), and the four-state run passes on the patched RTL (`make eco1-four-state`,
+  now part of `make ci`). A first form, one 16-bit vector, synthesized to 80,819 cells and
+  left the stage on r13's database at -124.7 ps on round-bit paths through released cells
+  that the stage may not resize; the packed array as first written (80,914 cells, +10.3 ps
+  there) does not compile in Icarus. The form now in the patch synthesizes to 80,511 cells.
 - Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing at
   sign-off, the project's own checks on a routed database, and `make signoff-eco1`.
 
