@@ -15,3 +15,5 @@ r12_release_run,bfc37eb,5_4_eco_first (stopped: 163 router violations left after
 eco1_stage_chains,scripts of the commit that adds this row (ECO stage of release 1.1 on r10's routed database; round bits at the ends of the dsp chains),eco1_4_repair (repair after incremental global routing; not detail-routed),80930 instances in the patched synthesis (80342 in the released one by the same count),not counted,not read,+5.1 (SS func on the stage's estimate; +10.8 into the changed registers),0,+0.8 (FF; released path into u_ring_a.bank[0]),0,not routed,210.76 x 140.40 (die 30354 um2)
 r13_release_run,36f2ed5,sign-off (SIGNOFF FAIL on routing: one M6 spacing fault beside the scan_clk trunk; 27 items passed; every project check and view passed),80326,84106,not read,+11.8 (SS func and capture; sign-off slack),0,+5.1 (FF; sign-off slack),0,0 router; 1 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)
 r14_release_run,950d464,5_1_grt (stopped: GRT-0116 overflow 172 on M6 and M7 at the dsp controller),80326,not counted,not read,not read,not read,not read,45 on M6 and 127 on M7,not routed,210.76 x 140.40 (die 30354 um2)
+eco1_stage_r15,7953d5d (ECO stage of release 1.1 on run r15's routed database; round bits through round_carry),eco1_4_repair (repair after incremental global routing; not detail-routed),80511 in the patched synthesis (80326 released),85063 (84106 at the start),not read,-17.2 (SS func on the stage's estimate; into changed registers),-107.6,+6.2 (FF; +12.3 into the ring macros),0,not routed,210.76 x 140.40 (die 30354 um2)
+r15_release_run,333bc8b,sign-off (SIGNOFF FAIL on routing: four M6 spacing faults beside the scan_clk trunks; 27 items passed),80326,84090,53.6 (routed),+10.3 (SS func and capture; sign-off slack),0,+6.3 (FF; sign-off slack),0,0 router; 4 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)

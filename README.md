@@ -10,16 +10,18 @@ OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
 ![routed layout of run r10](runs/images/r10_route.png)
 
-The block is **signed off**: run r10 (`runs/r10_clean_run.rst`), one uninterrupted
-`make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`, ended with
-SIGNOFF PASS, every project check passed on the same routed database, and
-`signoff run signoff/shrx.toml --release` passed on it too. Every figure below comes
-from that run. Its sign-off has not been repeated: a clean rebuild of the same commit on
-another machine stopped in the ECO stage (see Release 1.0), and so did runs r11 and r12,
-rebuilds of release 1.0.1 on this machine (see Release 1.0.1, in work). Five rows of the
-project's own stand open in `signoff/pending`: four reference-model checks of the third
-review and five mutant survivors (see below). Release 1.1, a functional ECO, is in work
-and not built (see Release 1.1).
+The block is **signed off** as release 1.0: run r10 (`runs/r10_clean_run.rst`), one
+uninterrupted `make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`,
+ended with SIGNOFF PASS, every project check passed on the same routed database, and
+`signoff run signoff/shrx.toml --release` passed on it too. Every figure in the table
+below comes from that run. Its sign-off has not been repeated: a clean rebuild of the same
+commit on another machine stopped in the ECO stage (see Release 1.0), runs r11 and r12 of
+release 1.0.1 stopped there too, and runs r13 and r15 ran through every step and ended
+with SIGNOFF FAIL on spacing faults of M6 beside the `scan_clk` trunks alone (one in r13,
+four in r15), every other item and every project check passing (see Release 1.0.1, not
+signed off). Release 1.1, a functional ECO, is in work: its stage misses its setup aim on
+r15's database and has not been routed (see Release 1.1). The open rows stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -78,13 +80,14 @@ Closed:
   `doc/integration.rst` with the measured clock, supply and chain figures of r10.
 
 Open:
-- Reproducibility (`rebuild` in `signoff/pending`): a clean rebuild of release 1.0
-  stopped in the ECO's detailed routing (DRT-1231), and runs r11 and r12 of release
-  1.0.1 stopped there too (r12 with 163 violations left after its reroute of every
-  signal net), so the sign-off of r10 has not been repeated and release 1.0.1 is not
-  signed off. The ECO now tears up every signal net before its first router run; a trial
-  of r12's first pass with it routed clean (0 violations, 47 minutes). It has not been
-  through a whole run.
+- Reproducibility (`rebuild` in `signoff/pending`): release 1.0.1 is not signed off.
+  Runs r13 (commit 36f2ed5) and r15 (commit 333bc8b), each one `make signoff` of the
+  release from an empty `build/`, ran every step, passed 27 sign-off items, every project
+  check and every view, and failed `routing` on signal wires 64 nm from a `scan_clk`
+  trunk on M6, where the kit asks 72 nm beside a wire that wide (one fault in r13, four in
+  r15, all where the trunks leave their buffers at the north pin). The router's own check
+  does not flag them, also with the trunk rule's spacing at 96 nm (record r15).
+- Release 1.1 (row `eco1_setup`): see Release 1.1.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reference-model misses of the third review: acquisition after exactly 576 words in
@@ -97,8 +100,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   flattened netlist without assertions, and none of them reaches a port.
 
 Noted, not failing: in r10, hold at FF is met by 0.8 ps on a path into a macro, whose
-view is typical only (the ECO of release 1.0.1 aims higher, see below), and the
-sign-off DRC deck covers 66 of the die's 330 windows.
+view is typical only (the ECO of release 1.0.1 aims higher: +6.3 ps in r15, see below), and
+the sign-off DRC deck covers 66 of the die's 330 windows.
 
 ## RTL freeze
 
@@ -129,82 +132,93 @@ Done so far:
   and six wrong copies that each fail), and the bench of the patched copy: 12 runs of 30
   cases pass on the patched RTL (`make eco1-bench`); the eight new cases fail on release
   1.0's RTL. Mutants on the patched RTL: 26 of 30 and 19 of 20 caught, the five survivors
-  of 1.0. Coverage 99.67% of lines and 98.94% of branches.
-- `make ci` runs the copy's lock, design and bench, the unit checks and the case check
-  (`make eco1-ci`).
+  of 1.0. Coverage 99.67% of lines and 98.94% of branches. Bench, mutants and coverage were
+  run again on the patch's present form of the round bits, with the same figures.
+- `make ci` runs the copy's lock, design and bench, the unit checks, the case check and the
+  four-state run of the patched RTL (`make eco1-ci`). The whole of `make ci` took 24 minutes
+  in a clean clone with an empty HOME, beside a flow run on the same machine. What does not
+  fit in it and is left to `make signoff`: mutants and coverage of the patched RTL (about 3
+  minutes more on 6 threads), the ECO stage (a routed release database, hours) and every
+  check of the ECO's database.
 
 Open:
-- The ECO stage (`make eco1-stage`, scripts in `eco/`) runs to global routing and timing
-  repair only (records `runs/eco1_stage_global_route.rst` and `runs/eco1_stage_chains.rst`,
-  on r10's routed database). In run eco1_stage_chains it removed 4,010 cells and added 5,141
-  plus the 16 round-bit scan flops and 12 scan buffers, renamed no released register, moved
-  no kept cell, buffered the new loads of 48 released drivers and swapped 9 released cells to
-  SLVT, and its logic equals the patched synthesis at all 17,966 compared points. On the
-  stage's estimate the new paths have +10.8 ps of setup at SS and the block +5.1 ps, on a
-  released path that the ECO does not touch (aim 10 ps); hold at FF is the released +0.8 ps
-  into a ring macro (aim 5 ps), which the stage does not repair.
-- The round bits sit at the ends of the six dsp chains, as the plan and review row U9 say:
-  chains 0 and 1 go from 1,218 to 1,220 flops and chains 2 to 5 to 1,221. The scan flush
-  passes through all eight chains (7,722 flops) of the repaired database's netlist
-  (`make eco1-stage-scan-sim`), and fails on chain 1 of a copy with one round bit's scan input cut
-  (`make eco1-stage-scan-sim-fails`). Read by hand with the shift constraints on the same
-  database, hold into the round bits' scan inputs is +10.8 ps at FF.
+- Setup of the new paths (row `eco1_setup`). The ECO stage (`make eco1-stage`, scripts in
+  `eco/`) ran on run r15's routed database (record `runs/eco1_stage_r15.rst`) to timing
+  repair after incremental global routing, in 11 minutes: 338 changed registers, 4,828 patch
+  cells and the 16 round bits (two or three at the end of each dsp chain) and 12 scan buffers
+  placed, 4,078 released cells removed, no kept cell moved, 45 released cells resized in place
+  or buffered, and its logic equals the patched synthesis at all 17,966 compared points. On the
+  stage's estimate the new paths end at -17.2 ps of setup at SS (10 dsp endpoints below 0; aim
+  +10 ps), from -119.0 ps before the repair; hold at FF is +6.2 ps, +12.3 ps into the ring
+  macros. The same stage with the round bits in other forms of the same RTL gave +10.3 ps and
+  -124.7 ps on run r13's database, so the patch's timing follows synthesis's structure, which
+  the stage's repair (held to new cells and to released cells of their own width) does not
+  close. Not tried yet: a timing-driven place step for the new cells, gate cloning and buffer
+  removal on new cells only, a tighter synthesis target for the changed cones.
+- The round bits stay a packed 4 by 4 array in the RTL patch, each bit written by a process
+  of its own and read through an unpacked copy (`round_carry`), so that Icarus compiles the
+  patched `mimo_update`; the four-state run passes on the patched RTL (`make eco1-four-state`,
+  now part of `make ci`). The first form (the packed array written in the loops, 80,914 cells)
+  did not compile in Icarus, and one 16-bit vector synthesized to 80,819 cells; the form now
+  in the patch synthesizes to 80,511.
 - The sign-off configuration of 1.1 (`signoff/shrx_eco1.toml`) is complete, with a frozen
-  table on the released database and goals on the ECO's size, and `make signoff-eco1` runs
-  the stage, the views, the command and the project's checks on the ECO's database. Its
-  frozen check has run only on the repaired database at global routing (before the round bits moved to the chain ends): all items passed
-  with the 4,010 removed cells and the 16 round bits excepted (`make eco1-frozen-check
+  table on the released database and goals on the ECO's size, and `make signoff-eco1` (part of
+  `make signoff`) runs the stage, the views, the command and the project's checks on the ECO's
+  database. Its goals were bounded from the stage's patch on r10's database (5,157 cells and
+  flops, 4,010 removed); the patch on r15's database is smaller (4,844 and 4,078). Its frozen
+  check has run only on an earlier repaired database at global routing: all items passed with
+  the removed cells and the 16 round bits excepted (`make eco1-frozen-check
   ECO1_FROZEN_DB=...`), and it failed on a copy with one released cell moved
   (`make eco1-frozen-fails`).
-- The project's own checks of 1.1 (`make eco1-own-checks`) ran on the repaired database of
-  the stage, before routing (record `runs/eco1_own_checks_repair.rst`). Six passed: the scan
-  flush through all eight chains (7,722 flops), the controller simulation on the repaired and
-  the patched synthesized netlist, the macro collision test, and on wires estimated from
-  placement the clock-tree report and the idle power (12.15% on the patched workload). Two
-  failed: the floorplan check, because the dsp chains of that database (round bits still
-  mid-chain) were 1,218 to 1,223 flops long (U9), and the four-state run, which Icarus could
-  not compile on the patched `mimo_update`. The round bits stay a packed 4 by 4 array in the
-  RTL patch, each bit written by a process of its own and read through an unpacked copy
-  (`round_carry`), and the four-state run passes on the patched RTL (`make eco1-four-state`,
-  now part of `make ci`). A first form, one 16-bit vector, synthesized to 80,819 cells and
-  left the stage on r13's database at -124.7 ps on round-bit paths through released cells
-  that the stage may not resize; the packed array as first written (80,914 cells, +10.3 ps
-  there) does not compile in Icarus. The form now in the patch synthesizes to 80,511 cells.
+- The project's own checks of 1.1 (`make eco1-own-checks`) have run only on an earlier
+  repaired database of the stage, before routing (record `runs/eco1_own_checks_repair.rst`):
+  six passed, and the floorplan check (round bits then mid-chain) and the four-state run (not
+  compiled) failed; both causes are mended since, and the checks have not been rerun.
 - Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing at
   sign-off, the project's own checks on a routed database, and `make signoff-eco1`.
 
 ## Release 1.0.1 (in work, not signed off)
 
-Release 1.0.1 is to make the rebuild of the block repeatable and give its margins room.
-What the flow has gained since release 1.0 (commits 24327ae to 13ed045; record in
-`runs/r11_release_run.rst`):
+Release 1.0.1 makes the rebuild of the block repeatable and gives its margins room. What the
+flow has gained since release 1.0 (records `runs/r11_release_run.rst` to
+`runs/r15_release_run.rst`):
 
-- Where two builds part: on this machine, builds of the same inputs gave byte-identical
-  databases through synthesis, floorplan and placement. The tree differed when the
-  late-leaf pass took the clock trees in the order of their database handles' memory
-  addresses; it now takes them by name, after which two builds gave identical tree
-  databases. Global routing still writes slightly different databases from equal inputs
-  (logs, DEF, guides and access points equal), inside the tool. Detailed routing of r10's
-  own global-route database gave r10's result again, byte for byte.
-- The ECO runs in two passes, the second on a new extraction of the first one's result,
-  aims at 10 ps of setup and 5 ps of hold, and at 15 ps into the ring macros, pads its
-  changed cells by a site, and routes every signal net again in one router run (see Open). On a copy of r10's
-  routed database the two passes gave +10.2 ps setup and +5.5 ps hold at FF in
-  `signoff run --only slack,electrical,clocks` (all three passed), against +4.1 and +0.8
-  in r10's full sign-off.
+- Where two builds part: on one machine, builds of the same inputs gave byte-identical
+  databases through synthesis, floorplan and placement (r15's placement equals r14's, and
+  r11's to r13's equal each other). The tree differed when the late-leaf pass took the clock
+  trees in the order of their database handles' memory addresses; it now takes them by name.
+  Global routing still writes slightly different databases from equal inputs, inside the
+  tool, and detailed routing follows it.
+- The ECO runs in two passes, the second on a new extraction of the first one's result, aims
+  at 10 ps of setup and 5 ps of hold, and at 15 ps into the ring macros, pads its changed
+  cells by a site, and tears up every signal net before its one router run (runs r11 and r12
+  stopped after local retries; r13 routed both passes clean this way).
+- The clock trunks' routing rule has triple spacing on M6 and M7 (96 nm), since the kit asks
+  72 nm beside a wire that wide and run r13's sign-off failed on one wire 64 nm from the
+  `scan_clk` trunk, its only failed item. With that spacing the dsp trunk's landing beside an
+  M7 power strap overflowed global routing (r14), so each controller's root now sits in the
+  middle of the gap between the straps of M7 and of M6 (1.7 um and 0.7 um from the registers'
+  centre for `dsp_clk`).
 
-Run r11, one `make signoff` of commit df4f214 from a clean clone, routed the block
-without violations and stopped in the ECO's first pass: the router stopped twice on
-untouched pins without an access point (DRT-1231) and then left 163 violations. Run r12
-(commit bfc37eb, `runs/r12_release_run.rst`) repeated r11 byte for byte through the tree
-and step for step through that pass, and its reroute of every signal net after the two
-stops ended at the same 163 violations. A trial that tore up the clock wires too wrote the
-same router report, byte for byte. On a copy of r11's database, a first router run on all
-signal nets had routed the same ECO placement clean, so the ECO now does that from the
-start, with no local tries (about 45 minutes a pass); a trial of r12's first pass with it
-routed clean (22,784 to 0 violations in 47 minutes). No sign-off,
-project check or view has run on a release 1.0.1 database, so it has no figures of its
-own yet and is not released.
+The runs of 1.0.1:
+
+| Run | Commit | End |
+|---|---|---|
+| r11 | df4f214 | ECO's first pass: DRT-1231 on two untouched pins, then 163 violations |
+| r12 | bfc37eb | ECO's first pass: 163 violations after a reroute of every signal net |
+| r13 | 36f2ed5 | SIGNOFF FAIL on routing (one M6 spacing fault at a trunk); 27 items, every project check and view passed |
+| r14 | 950d464 | global routing overflow at the dsp controller (wider trunk spacing) |
+| r15 | 333bc8b | SIGNOFF FAIL on routing (four M6 spacing faults at the `scan_clk` trunks' start); 27 items and every project check passed (PROJECTS) |
+
+Run r15 (record `runs/r15_release_run.rst`) has the figures that release 1.0.1 would
+carry: setup +10.3 ps at SS (func and capture), +259.5 ps in shift; hold +6.3 ps at FF
+and +26.7 ps at SS in every mode; worst signal slew 294.7 ps at SS and 258.5 ps at FF
+(limit 320); clock slew 46.0 ps at TT; static IR drop 1.49% (VDD) and 1.63% (VSS); DRC 0;
+84,090 cells after routing; 79.05 mW. Against r10 (release 1.0): setup +4.1 to +10.3 ps
+and hold +0.8 to +6.3 ps, the margins the ECO now aims at; signal slew, clock slew, IR drop
+and power moved by at most 15.1 ps, 1.6 ps, 0.01 points and 0.07 mW. What keeps the release
+open is the routing fault above, which the router does not see (record r15 gives where the
+trunk and the wires lie, and the two ways left to try).
 
 ## Release 1.0
 
@@ -255,7 +269,8 @@ and Python 3.
 | `make unit-sizes` | synthesis with each unit kept, for the plan's size table |
 | `make views-check` | loads each hand-off view in a fresh tool session |
 | `make keep-run RUN=rNN` | copies the routed database, netlist, SPEF and GDS of a run to `build/runs/` |
-| `make signoff` | full rebuild, `signoff run`, and the project's own checks (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | full rebuild, `signoff run`, the project's own checks and the views of release 1.0.1, then `make signoff-eco1` (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-release` | the release 1.0.1 part of `make signoff` alone |
 | `make eco1-copy` | the sources of release 1.1 in `build/eco1/`: committed files patched by `eco/eco1/series`, with the case files of `eco/eco1/cases` |
 | `make eco1-model-check`, `make eco1-bench` | the model check and lock, design and bench through `signoff/shrx_eco1.toml`, on that copy |
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
