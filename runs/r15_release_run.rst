@@ -2,7 +2,7 @@ r15: the rebuild of release 1.0.1 with the trunk fixes, four spacing faults at t
 =================================================================================================
 
 ``make signoff-release SIGNOFF_FLAGS=--record`` of commit 333bc8b (RTL of 510611d) from a clean
-clone with an empty ``build/``, ``NUM_CORES = 8``, started at 08:48 on the machine of r14, to 13:xx. It is
+clone with an empty ``build/``, ``NUM_CORES = 8``, started at 08:48 on the machine of r14, to 13:18 (270 minutes). It is
 ``make signoff`` of that commit's release part; ``make signoff`` of later commits runs
 ``make signoff-eco1`` after it, and the ECO stage ran apart on this run's database (record
 eco1_stage_r15). The flow is r13's with the trunk
@@ -96,7 +96,33 @@ levels, faults, record)::
 Unchanged: 80,326 synthesized cells, DRC 0 (on 66 of 330 windows), mutants 26 of 30 and 19 of 20,
 coverage 99.67% of lines and 98.94% of branches, bench 24 of 24 gate-level cases, die 30,354 um2.
 
-PROJECT_CHECKS
+The project's checks on the same database all passed (``OWN CHECKS PASSED``): the floorplan check,
+the scan flush (8 chains, 7,706 flops, 1,474 shift cycles), the controller simulation on the routed
+and the synthesized netlist, the four-state run, the macro collision test, the clock-tree report
+and the idle power (11.46%: 6.256 mW with the ports held against 54.579 mW on the workload). Every
+hand-off view loaded (``VIEWS CHECK PASS``). The make ended with status 2 for the sign-off's fail.
+
+.. list-table:: Clock tree (``make clock-tree-report``), insertion and skew, against r13
+   :header-rows: 1
+
+   * - Domain, corner
+     - r13
+     - r15
+   * - ``dsp_clk``, SS
+     - 322.7 / 61.0 ps
+     - 322.6 / 60.7 ps
+   * - ``dsp_clk``, FF
+     - 236.4 / 65.0 ps
+     - 235.4 / 64.2 ps
+   * - ``tone_clk``, SS
+     - 254.0 / 60.7 ps
+     - 252.3 / 63.5 ps
+   * - ``tone_clk``, FF
+     - 174.7 / 45.0 ps
+     - 172.6 / 47.0 ps
+
+So moving the roots by up to 2.6 um left the trees' insertion and skew within 3 ps of r13's
+(limits 350 and 80 ps).
 
 Where the four faults lie
 -------------------------

@@ -135,8 +135,8 @@ Done so far:
   of 1.0. Coverage 99.67% of lines and 98.94% of branches. Bench, mutants and coverage were
   run again on the patch's present form of the round bits, with the same figures.
 - `make ci` runs the copy's lock, design and bench, the unit checks, the case check and the
-  four-state run of the patched RTL (`make eco1-ci`). The whole of `make ci` took 24 minutes
-  in a clean clone with an empty HOME, beside a flow run on the same machine. What does not
+  four-state run of the patched RTL (`make eco1-ci`). The whole of `make ci` took 21 and 24
+  minutes in two clean clones with an empty HOME, each beside a flow run on the same machine. What does not
   fit in it and is left to `make signoff`: mutants and coverage of the patched RTL (about 3
   minutes more on 6 threads), the ECO stage (a routed release database, hours) and every
   check of the ECO's database.
@@ -208,13 +208,15 @@ The runs of 1.0.1:
 | r12 | bfc37eb | ECO's first pass: 163 violations after a reroute of every signal net |
 | r13 | 36f2ed5 | SIGNOFF FAIL on routing (one M6 spacing fault at a trunk); 27 items, every project check and view passed |
 | r14 | 950d464 | global routing overflow at the dsp controller (wider trunk spacing) |
-| r15 | 333bc8b | SIGNOFF FAIL on routing (four M6 spacing faults at the `scan_clk` trunks' start); 27 items and every project check passed (PROJECTS) |
+| r15 | 333bc8b | SIGNOFF FAIL on routing (four M6 spacing faults at the `scan_clk` trunks' start); 27 items, every project check and view passed |
 
 Run r15 (record `runs/r15_release_run.rst`) has the figures that release 1.0.1 would
 carry: setup +10.3 ps at SS (func and capture), +259.5 ps in shift; hold +6.3 ps at FF
 and +26.7 ps at SS in every mode; worst signal slew 294.7 ps at SS and 258.5 ps at FF
 (limit 320); clock slew 46.0 ps at TT; static IR drop 1.49% (VDD) and 1.63% (VSS); DRC 0;
-84,090 cells after routing; 79.05 mW. Against r10 (release 1.0): setup +4.1 to +10.3 ps
+84,090 cells after routing; 79.05 mW; `dsp_clk` insertion and skew 322.6 and 60.7 ps at SS,
+235.4 and 64.2 ps at FF, `tone_clk` 252.3 and 63.5, 172.6 and 47.0 ps; idle power 11.46%.
+Against r10 (release 1.0): setup +4.1 to +10.3 ps
 and hold +0.8 to +6.3 ps, the margins the ECO now aims at; signal slew, clock slew, IR drop
 and power moved by at most 15.1 ps, 1.6 ps, 0.01 points and 0.07 mW. What keeps the release
 open is the routing fault above, which the router does not see (record r15 gives where the
