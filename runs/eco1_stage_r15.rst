@@ -53,8 +53,8 @@ clones no gate; its first setup repair had to set back 10 released cells that it
 Against the stage's earlier runs
 --------------------------------
 
-The same stage with other forms of the same RTL change, on run r13's routed database (the trials
-of the session before this one, whose databases were lost with that machine):
+The same stage with other forms of the same RTL change, on run r13's routed database (trials
+whose databases were lost with r13's machine and are not kept):
 
 .. list-table::
    :header-rows: 1
