@@ -23,3 +23,8 @@ update-rounding-edges-design.patch
 # DEAD BAND ENDS
 agc-dead-band-ends-cases.patch
 agc-dead-band-ends-design.patch
+
+# TONE RESET, FIRST WORD AFTER A DSP RESET, NULL COUNT
+tone-reset-writes-design.patch
+first-word-design.patch
+null-count-design.patch
