@@ -2,7 +2,6 @@ SHELL = /bin/bash
 export TMPDIR = /tmp
 
 include flow/flow.mk
-include eco/eco1_stage.mk
 include tests/netlist/testmode.mk
 include tests/scan/scan.mk
 include tests/macro/macro.mk
@@ -14,11 +13,12 @@ SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: help cases model-check bench function early check-floorplan-fails eco-route-test picture ci signoff signoff-release signoff-release-checks views own-checks macro-view unit-sizes
+.PHONY: help cases model-check bench function early check-floorplan-fails eco-route-test picture ci signoff signoff-checks \
+	own-checks-1-1 signoff-release signoff-release-checks views own-checks macro-view unit-sizes
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     full rebuild and sign-off (hours)"
+	@echo "make signoff     full rebuild and sign-off of release 1.1 (hours)"
 	@echo "make cases       regenerate tests/cases from the reference model"
 
 # REFERENCE MODEL
@@ -228,13 +228,38 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED: $(OWN_CHECKS) testmode-sim-synthesized"
 
-# Release 1.0.1 on the flow's own database, then release 1.1 by the ECO stage on that database. Every part
-# runs; the target fails at the end if one of them failed. signoff-release runs release 1.0.1 alone.
-signoff: views $(MACRO_VIEW)
+# Release 1.1 is laid out by the whole flow from the patched copy of the sources (make eco1-copy), and then
+# judged by the sign-off command, the project's own checks and the views' load test. Every check runs, and
+# the target fails at the end if any of them failed. The copy is taken again ahead of the checks, so that a
+# later commit of cases or testbench is judged, and the flow's stamps rerun nothing unless the RTL changed.
+# signoff-release lays out release 1.0.1 from the released RTL instead.
+RELEASE = FLOW_DESIGN=$(ECO1)/design.json
+RELEASE_CONFIG = signoff/shrx_1_1.toml
+OWN_CHECKS_1_1 = check-floorplan scan-sim testmode-sim eco1-testmode-sim-synthesized eco1-four-state macro-collision \
+	clock-tree-report eco1-idle-power
+
+signoff: $(MACRO_VIEW)
+	$(MAKE) --no-print-directory eco1-copy
+	$(MAKE) --no-print-directory views $(RELEASE)
+	$(MAKE) --no-print-directory eco1-copy
+	$(MAKE) --no-print-directory signoff-checks $(RELEASE)
+
+signoff-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	signoff run $(RELEASE_CONFIG) --out build/signoff/shrx_1_1 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1-1 || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
+
+own-checks-1-1:
+	@failed=""; \
+	for check in $(OWN_CHECKS_1_1); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) \
+	    ECO1_CHECK_ODB=$(FINAL_ODB) ECO1_CHECK_NETLIST=$(FINAL_NETLIST) ECO1_CHECK_SPEF=$(FINAL_SPEF) \
+	    ECO1_CHECK_SYNTH=$(SYNTH_NETLIST) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED: $(OWN_CHECKS_1_1)"
 
 signoff-release: views $(MACRO_VIEW)
 	$(MAKE) --no-print-directory signoff-release-checks
@@ -250,4 +275,3 @@ signoff-release-checks:
 include eco/eco1.mk
 include eco/eco1_checks.mk
 include eco/eco1/unit.mk
-include eco/eco1_signoff.mk

@@ -9,7 +9,8 @@ ECO1 = build/eco1
 ECO1_STAMP = build/eco1.sha
 ECO1_SOURCES = rtl model tb tests/generate_cases.py tests/cases doc design.json
 ECO1_INPUTS = $(ECO1_SOURCES) eco/apply.sh eco/eco1 eco/eco1.mk
-ECO1_CONFIG = signoff/shrx_eco1.toml
+ECO1_CONFIG = signoff/shrx_1_1.toml
+ECO1_RTL = $(addprefix $(ECO1)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 ECO1_CASES = $(ECO1)/tests/cases
 ECO1_CASES_DIFF = diff -r -q -x 'floorplan_*'
 
@@ -53,10 +54,8 @@ eco1-copy-fails:
 eco1-model-check: eco1-copy
 	python3 $(ECO1)/model/check_model.py
 
-# The bench needs no frozen exceptions, which exist only once the ECO stage has run.
 eco1-bench: eco1-copy $(MACRO_VIEW)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j $(SIGNOFF_CORES) \
-		-D frozen_exceptions=/dev/null
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench -j $(SIGNOFF_CORES)
 
 # CASES
 # The patched generator writes every case into the copy. eco1-cases then keeps in eco/eco1/cases each file that

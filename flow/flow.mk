@@ -1,7 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
+# The sources come from a design description, release 1.0's by default. make signoff gives the patched
+# copy's (FLOW_DESIGN=build/eco1/design.json), whose files lie under build/eco1.
+FLOW_DESIGN ?= design.json
 ifeq ($(origin FLOW_RTL), undefined)
-FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_DESIGN)'))['files']))" 2>/dev/null)
 endif
 FLOW_CORES = 8
 

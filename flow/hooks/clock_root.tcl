@@ -21,6 +21,13 @@ set trunk_spacing [expr {300 * $dbu}]
 # 96 nm both bar the two nearest tracks on each side, where 64 nm barred one.
 create_ndr -name clock_trunk -spacing {M6:M7 *3} -width {M6:M7 *3}
 
+# The scan_clk trunks keep the least width. Their three start buffers share one spot at the north pin,
+# and there runs r13 and r15 left signal wires 64 nm from the triple-width wire where it leaves a
+# buffer, which sign-off flagged against the 72 nm due beside a wide wire and the router's own check
+# did not. At the least width no wide-wire spacing applies, and the shift clock has slack enough for
+# the added resistance.
+create_ndr -name scan_trunk -spacing {M6:M7 *3}
+
 proc clock_root_registers {net} {
   set registers {}
   foreach iterm [$net getITerms] {
@@ -234,7 +241,8 @@ foreach iterm [clock_root_loads $scan_net] {
 }
 
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set rule [expr {[string match scan_clk_* [$net getName]] ? "scan_trunk" : "clock_trunk"}]
+  assign_ndr -ndr $rule -net [$net getName]
 }
 
 # GATE ENABLES
