@@ -335,7 +335,9 @@ domain's clock must run while its reset is low (specification, Resets).
      - Meanwhile
    * - ``dsp_rst_n``
      - 4 ``dsp_clk`` cycles
-     - data word sampled at the 514th ``dsp_clk`` edge after the pin rises
+     - data word sampled at the 514th ``dsp_clk`` edge after the pin rises, but
+       with ``Ld`` = 0 and ``Lt`` of 256 or more, the first data word paired is
+       the one sampled at the 515th edge
      - the data rings fill with markers, ``fec_valid`` is low
    * - ``tone_rst_n``
      - 4 ``tone_clk`` cycles
@@ -391,6 +393,8 @@ these rules (specification, Test modes):
 * ``test_mode`` changes only while ``scan_en`` is high, ``scan_clk`` is quiet and
   all three resets are held low, and the resets stay low for at least their
   minimum length after the change.
+* After power-up, ``test_mode`` stays low while both functional clocks run for at
+  least four cycles, and then rises under the rule for changing it.
 
 In test mode the reset synchronizers are bypassed from the pins, the tone rings
 are not written and macro read data is unknown, so no capture crosses between

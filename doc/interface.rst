@@ -361,11 +361,11 @@ holds its own copy of the settings, and the tone domain holds none.
      - mixer
      - mixer output scale
    * - 5
-     - ``mimo_shift``
-     - [4:0]
-     - 0x0C
+     - ``mimo_shift``, ``blind_step``
+     - [4:0], [7:5]
+     - 0x8C
      - MIMO update
-     - MIMO step
+     - MIMO step, and its reduction for a blind error
    * - 6
      - ``slicer_amplitude``
      - [4:0]
@@ -456,8 +456,8 @@ MIMO filter and update):
   happens. The reset value is 8. Values of 1 to 3 serve only short test runs.
 * The guard assumes that the four tributaries carry independent payloads. Two
   tributaries with the same payload agree in every window, and the block then
-  reloads again and again (19 reloads in 4,000 words at ``collapse_window`` 4 in
-  the reference model, model check T8). A link that sends the same data on two
+  reloads again and again (31 reloads in 4,000 words at ``collapse_window`` 4 in
+  the reference model of release 1.1, 19 in that of 1.0, model check T8). A link that sends the same data on two
   tributaries, such as a test pattern on both polarizations, must stop the guard
   with ``adapt_enable`` bit 5 or ``collapse_window`` 0, or scramble the
   tributaries apart.
@@ -581,19 +581,26 @@ accepts a transfer while the logic behind it is in reset.
      - During the reset, and the other domains
    * - ``dsp_rst_n``
      - 4 ``dsp_clk`` cycles
-     - the data word sampled at the 514th dsp edge after the pin rises
+     - the data word sampled at the 514th dsp edge after the pin rises, but with
+       ``Ld`` = 0 and ``Lt`` of 256 or more, the first data word paired is the
+       one sampled at the 515th edge
      - The data rings are filled with markers after the pin rises and
        ``fec_valid`` is low from the second dsp edge after the pin falls. The
        tone domain keeps writing its rings, and the cfg domain keeps its chain
-       and shadows. At the end the dsp copy takes the shadows and the tone read
-       counter is seeded again.
+       and shadows. At the edge that ends the reset the dsp copy takes the
+       shadows, and the tone read counter is seeded again when the tone fill is
+       complete, so the first cycle out of reset issues a tone read. With
+       ``Ld`` = 0 the early tone read (``Lt`` 256 to 511) of the first word
+       falls in the last cycle of the reset and delivers a marker.
    * - ``tone_rst_n``
      - 4 ``tone_clk`` cycles
      - the tone word sampled at the 514th tone edge after the pin rises
      - The tone rings are filled with markers after the pin rises. The dsp domain
-       runs on, and once it has seen the tone fill flag fall, no word is valid
-       until it has seeded its tone read counter after the fill. Words whose tone
-       read was issued before that still use tone words written before the reset.
+       runs on. Tone reads that it issues from the third dsp edge after the first
+       tone edge of the reset (the fourth in hardware) deliver markers, so no
+       word is valid until it has seeded its tone read counter after the fill.
+       Words whose tone read was issued earlier still use tone words written
+       before the reset.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - ``ring_shift`` and ``ring_update`` sampled at the third ``cfg_clk`` edge
@@ -653,7 +660,8 @@ The tester keeps to these rules:
   that.
 * ``scan_en`` stays low for at least 16 fast cycles.
 * ``test_mode`` is held constant from before the first shift until after the last
-  capture. The specification gives no sequence for changing it while clocks run.
+  capture. It changes only while ``scan_en`` is high, ``scan_clk`` is quiet and
+  all three resets are held low (specification, section Test modes).
 
 After ``scan_en`` falls, each controller gives exactly two full-rate pulses of its
 clock to every branch, 7 to 9 fast cycles after the fall, and then closes its

@@ -458,41 +458,44 @@ The MIMO step limit in the specification (section Step sizes) scales with
 ``UPDATE_SAMPLES``, so each doubling of the parameter needs ``mimo_shift`` one
 step higher to keep the same margin.
 
-Release 1.1 functional ECO
---------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the rounding of the MIMO update and the dead band of the gain
-loop (specification, sections MIMO filter and update and Tone conditioning). A chip
-team that holds a signed-off block makes such changes as a functional ECO, so we
-keep release 1.0's RTL, flow scripts and sign-off configuration as they are, and
-make 1.1 from 1.0's routed database.
+loop, and mends three faults of the function (specification, sections MIMO filter
+and update, Tone conditioning, Resets and LO loop). Release 1.0's RTL is kept as it
+was built. The RTL, model, cases and testbench of 1.1 are patches in ``eco/`` that
+make applies in order to a copy of the sources in ``build/eco1``.
 
 RTL changes
 ~~~~~~~~~~~
 
-Both changes sit in the last stage of their loops, so neither loop gets longer.
-The slacks below are from run r10's routed database at the slow corner, read with
-the functional constraints.
-
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 32
+   :widths: 22 78
 
    * - Change
      - Logic
-     - Released slack (ps)
    * - update rounding
      - A round bit for each of the 16 step entries, bit ``s - 1`` of ``x <<< 8``
        for a shift of 9 or more and 0 below, is taken beside the step's shifter
        into a new register in cycle ``m + 5`` and enters the saturating
        accumulate of cycle ``m + 6`` as its carry. The step registers keep their
        values.
-     - step registers 45.4, accumulators 50.6
    * - dead band
      - Two strict compares of ``P_T`` against ``56 * agc_target`` and
        ``72 * agc_target``, beside the subtraction that forms the power error,
        force the gain step to 0. No register is added.
-     - gain step register 72.9
+   * - tone ring writes
+     - The write sequencer of the tone domain drives the tone rings' write enable
+       from a register that follows the synchronized reset, so no slot is written
+       while the reset is asserted. The release comes after an edge, so it enables
+       the fill's first write itself.
+   * - first word after a dsp reset
+     - The tone read counter is seeded, and marked loaded, in the cycle that ends
+       the dsp reset, so the first cycle out of reset issues its tone read.
+   * - null count
+     - The null guard's count changes on ok words alone.
 
 The RTL picks the complex sums for the step registers in cycle ``m + 5`` from the
 phase that the accumulate of ``m + 6`` uses, so each of the 16 step registers
@@ -500,130 +503,36 @@ already holds the step of its entry in the word's own form, and one round bit fo
 each covers the free and the complex forms. An incrementer after the step's
 shifter would add no register, but the round bit is 1 only from a shift of 9 on,
 where the step is at most 16 bits wide, and even a 16-bit carry chain does not fit
-in the 45 ps of the step stage. The 16 round-bit registers are scan flops. They
-are spread over the six dsp chains, three or two to a chain at the chains'
-ends, so the chain count and the scan ports stay as they are and no chain grows
-by more than three flops.
+in the 45 ps of the step stage (run r10's step registers had 45.4 ps of slack).
 
-ECO steps
-~~~~~~~~~
+The tone rings' enable stays a register because the reset pin asserts
+asynchronously. Taken from the synchronized reset directly, the enable would fall
+at an arbitrary point before a tone edge, and the macros' write at that edge
+would see an enable that changes inside its setup window. The data rings keep
+their constant enable. Their reader is the dsp domain itself, which reads only
+markers while it is in reset, and its fill rewrites every slot before a read uses
+one.
 
-The patched RTL, model, cases and testbench live in ``eco/`` as patches that make
-applies to a copy of the sources in ``build/``. The ECO stage starts from the routed
-database that make builds from release 1.0:
+Layout
+~~~~~~
 
-* Synthesize the patched RTL with the flow's own synthesis script and settings.
-* Compare the released and the patched netlists register by register, and take the
-  fan-in cones of the registers whose next-state function changed. The round bit
-  changes the next state of every accumulator bit (16 entries of 20 bits, the
-  derived rows included), so the accumulate stage of ``m + 6`` is replaced whole.
-  The stage reports the cones' cell counts before placement, and the ECO's own
-  targets (cells added, removed, moved and resized, nets rerouted) are bounded from
-  those counts (see Sign-off of 1.1).
-* Remove the released cones' gates that nothing else reads, insert the new cones,
-  and connect them to the unchanged nets by name.
-* Place the new cells in free sites with every unchanged cell locked, swap the new
-  registers to scan flops and hang their clock pins on the leaf net that clocks the
-  step register of their entry. Each new cell starts at the mean of the centres of
-  its nets of up to 16 pins, so that a broad control net does not draw the cones
-  together. Scan connections are left out of that mean, because a chain's end lies
-  far from the cones.
-* Append the round bits to the ends of the dsp chains, after each chain's last flop
-  and ahead of the hold cells and port buffer in front of its scan output. Each
-  goes to the chain that is shortest at that point, and the chains take them in
-  order of x, so that each chain's round bits lie together. The chains end near
-  the scan pins on the north edge, far from the round bits, so the way from a
-  chain's end to its round bits and back has a buffer at each end, and the last
-  flop's output and the round bit's output into the accumulate each see one input
-  pin.
-* The patch names one released net for each signal that the new cones read. Where
-  release 1.0 spread that signal over a buffer tree, each new load moves to the
-  tree's net whose driver is nearest. A released net that then has more than eight
-  load pins over its released count gets the new loads behind a buffer beside its
-  driver, so that released paths keep their timing.
-* Route the touched nets incrementally, fill and extract, then repair setup, hold
-  and slew on the touched nets only, with the released margins (hold at the fast
-  corner into the ring macros included).
+Release 1.1 is laid out by the whole flow from the patched copy, with release
+1.0.1's flow scripts, floorplan and constraints (``make signoff``). The new
+registers (16 round bits, the tone rings' write enable) are ordinary flops of the
+flow's scan insertion. The functional ECO that makes 1.1 from release 1.0's routed
+database (``eco/eco1_stage.mk`` and the scripts beside it, with the sign-off
+configuration ``signoff/shrx_eco1.toml``) stays in the tree outside the build and
+CI. It runs at commit 2ef25c3, before the three mends.
 
 Sign-off of 1.1
 ~~~~~~~~~~~~~~~
 
-The sign-off configuration of 1.1 has the modes, constraints, port budgets,
-crossings and scan entry of release 1.0, the locked limits, the patched synthesis
-as the reference for equivalence, and the final database of the ECO stage. Release
-1.1 adds no crossing: the round bits are dsp flops fed by the step registers, and
-the dead band reads ``agc_target`` from the dsp copy of the ring. The crossings
-check passed with these entries on the repaired database at global route.
-
-Its frozen table starts from the stage's own copy of the released routed database
-(``eco1_0_start.odb``, equal byte for byte to release 1.0's ``6_final.odb``), so that
-the names in it are those that the patch was written against, also when the stage
-starts from a kept run. Ports, pins, pin order, outline, the clock tree and the
-placement of unchanged cells are kept. The exceptions are cell names of one build,
-so the stage writes them after its final step (``make eco1-frozen``) from its patch
-and its lists, and the configuration includes that file:
-
-* the released cells of the replaced cones, which the edit removes and the
-  placement item reports as removed;
-* the 16 round-bit registers, which hang on the leaf nets of their step registers
-  and which the clock-tree item reports as added sinks.
-
-The released drivers whose new loads go behind a buffer, and those that the repair
-swaps in place to a cell of the same width, keep their places, so neither item
-reports them. They are not excepted, because the check fails on an exception that
-matches no change. The figure ``cells_resized`` counts the swaps, and the stage
-still lists every such cell with its reason in ``eco1_4_repair_released.txt``. The
-script that writes the exceptions stops on an entry of any other kind.
-
-The ECO's own goals bound the frozen figures from the size of the patch of the
-stage's run on run r10's database (run record "ECO 1: the stage with the real patch,
-judged at global route and after the repair").
-The 10% over the patch covers the buffers that the place step and the repair add
-(189 in that run) and a rebuild whose patch differs slightly. A fall-back of the
-router to a reroute of every signal net exceeds the bound on ``nets_rerouted``,
-which is intended, since the released wiring would then not be kept.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 20 20
-
-   * - Figure
-     - From the patch
-     - Bound
-     - Repaired database
-   * - ``cells_added``
-     - 5,141 cells and 16 flops, 5,157, plus 10%
-     - at most 5,672
-     - 5,346
-   * - ``cells_removed``
-     - 4,010 cells removed by the edit alone, plus 10%
-     - at most 4,411
-     - 4,010
-   * - ``cells_resized``
-     - none in the patch; 1% of its 5,157 cells for the repair's swaps
-     - at most 51
-     - 9
-   * - ``cells_moved``
-     - none, since every released cell is locked
-     - 0
-     - 0
-   * - ``nets_rerouted``
-     - 7,247 nets routed after the repair and 4,010 removed, 11,257, plus 10%
-     - at most 12,382
-     - 5,916
-
-The last column is the frozen check alone on the repaired database at global
-route (``eco1_4_repair.odb``), before any detailed routing, with the exceptions
-written for it. All seven items passed (4,010 removed cells and 16 registers
-excepted). Its ``nets_rerouted`` holds the 4,010 removed nets and the 1,906
-released nets whose wires the ECO took up; the final database adds what detailed
-routing changes. The check failed on a copy of that database with ``fec_valid``
-moved by one site (``make eco1-frozen-fails``). The slacks after the ECO are read
-again at sign-off and kept in the ECO's run record, since the figures above hold
-only for the released placement.
-
-``make signoff-eco1`` runs the stage to its final database, writes the hand-off
-views from it into ``build/views_eco1``, runs the sign-off command on
-``signoff/shrx_eco1.toml``, the project's own checks on the ECO's database and the
-load check of the views, and fails at the end if any of them failed. The bench in
-CI runs before the stage exists and reads no exceptions.
+The sign-off configuration of 1.1 (``signoff/shrx_1_1.toml``) has the modes,
+constraints, port budgets, crossings and scan entry of release 1.0, the locked
+limits, 1.1's bench, cases and model from the copy, and the flow's own synthesis of
+the patched RTL as the reference for equivalence. Release 1.1 adds no crossing.
+The round bits are dsp flops fed by the step registers, the dead band reads
+``agc_target`` from the dsp copy of the ring, the tone rings' write enable is a
+tone flop, and the tone read counter is seeded from the dsp domain's own reset
+release. The project's own checks of 1.1 (``make own-checks-1-1``) take the RTL,
+bench and cases from the copy.

@@ -14,10 +14,18 @@ testbench follow. The port-level behaviour is also collected in the SHRX interfa
 notes. Where the architecture plan and this document differ, this document is the
 one that was built.
 
-This text describes release 1.1. It differs from release 1.0 in two places, the
-rounding of the MIMO update and the dead band of the gain loop, and each of them
-says what 1.0 does. Release 1.0 is kept as it was built, and 1.1 is made from its
-routed database by a functional ECO.
+This text describes release 1.1. It differs from release 1.0 in five places, and
+each of them says what 1.0 does:
+
+* the tone read counter, which is loaded in the cycle that ends a dsp reset (Rings
+  and alignment),
+* the dead band of the gain loop (Tone conditioning),
+* the null guard count, which changes only on ok words (LO loop),
+* the rounding of the MIMO update (MIMO filter and update),
+* the tone rings, which are not written while the tone reset is asserted (Resets).
+
+The RTL of release 1.0 is kept as it was built. Release 1.1 is laid out from the
+patched RTL by a new run of the flow.
 
 Clocks and domains
 ------------------
@@ -174,15 +182,25 @@ takes it through a two-flop synchronizer. ``R`` is loaded from that synchronized
 value (plus a constant that gives the ages above) once after each reset of either
 domain, and then counts in every dsp cycle. The tone domain also raises a fill flag
 when its marker fill ends (see Resets), which the dsp domain takes through its own
-two-flop synchronizer. ``R`` is loaded in the first dsp cycle in which the dsp
-domain is out of reset and the synchronized fill flag is high, and not again until
-the flag has fallen or the dsp domain has been reset. In every cycle in which the
-synchronized fill flag is low or the dsp domain is in reset, ``R`` counts as not
-loaded. A tone word whose read address was issued while ``R`` was not loaded is
-taken as a marker. The two clocks share one reference, so
-``R`` never drifts. In hardware the one-cycle uncertainty of the synchronizer makes
-the tone age ``Lt`` or ``Lt - 1``. This is the residual that the requirements
-accept.
+two-flop synchronizer. ``R`` is loaded at the end of the first dsp cycle in which
+the synchronized fill flag is high and the dsp domain is out of reset or in the
+cycle that ends its reset, and not again until the flag has fallen or the dsp
+domain has been reset. Tone reads are issued from the cycle after the load, so
+after a dsp reset the first cycle out of reset already issues one when the tone
+fill is complete. ``R`` counts as not loaded in every cycle in which the dsp domain
+is in reset and in every cycle that follows one with the synchronized fill flag
+low. A tone word whose read address was issued while ``R`` was not loaded is taken
+as a marker. The two clocks share one reference, so ``R`` never drifts. In hardware
+the one-cycle uncertainty of the synchronizer makes the tone age ``Lt`` or
+``Lt - 1``. This is the residual that the requirements accept.
+
+With ``Ld`` = 0 and ``Lt`` of 256 or more, the early tone read of the first data
+word after a dsp reset is issued in the cycle that ends the reset and delivers a
+marker, so the first word paired is the next one. In release 1.0 ``R`` is loaded
+only at the end of a cycle in which the dsp domain is out of reset. The first cycle
+out of a dsp reset then issues no tone read, so with ``Ld`` = 0 the first data word
+after the reset leaves with ``fec_valid`` low, and at ``Lt`` of 256 or more the
+second one too.
 
 The relative alignment is ``Ld - Lt`` words and spans -511 to +511. Each read uses the lookback in force in the cycle in which its address is issued.
 The path that fills the read register for cycle ``a`` is chosen by the lookback in
@@ -266,8 +284,9 @@ default level from the first word.
 The correction of a word acts on the gain five words later. In release 1.0 the
 unit steps near the target therefore make the gain cycle about it, and in 1.1 the
 dead band holds it in most conditions. After settling, the reference model gives
-(tone in copy A, 25 dB SNR, default target, model check T5 on each release's
-model):
+(tone in copy A turning by 1 degree per sample with a phase walk of 0.002 rad rms
+per sample, 25 dB SNR, ``dc_shift`` 8, default target, model check T5 on each
+release's model):
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +381,8 @@ Timing, for the word aligned in cycle ``a``:
   cycles: two for the combining multiplies, one for the sum, two for the gradient
   multiplies and one for the saturating accumulate.
 * ``p`` for the update of word ``a`` comes from word ``a - 2`` or the last ok word
-  before it. It is updated only by ok words.
+  before it, and is 0 when no ok word has set it since the reset. It is updated
+  only by ok words.
 
 Null guard. With the whole tone in copy B, the reset weights give ``LO = 0``, the
 gradient is zero and the weights never move. The same holds for any fixed start
@@ -371,10 +391,16 @@ against its orthogonal polarization. Each ok word is therefore tested::
     null = ((|LO|^2 >>> 6) <<< null_shift) < (P_T >>> 6)
 
 A counter counts consecutive ok words with ``null`` set and clears on an ok word
-without it. When it reaches ``16 * null_words``, the weights are replaced by the
-orthogonal pair ``wA <= -conj(wB)``, ``wB <= conj(wA)`` at the end of cycle
+without it. When it reaches at least ``16 * null_words``, the weights are replaced
+by the orthogonal pair ``wA <= -conj(wB)``, ``wB <= conj(wA)`` at the end of cycle
 ``a + 10`` of that word (instead of its update), and the counter clears. The guard
-acts only while ``lo_enable`` and ``null_enable`` are both set.
+acts only while ``lo_enable`` and ``null_enable`` are both set and ``null_words``
+is not 0. While it is stopped, an ok word clears the counter, and the counter
+holds when no ok word passes.
+
+In release 1.0 the counter clears in every cycle in which the lo branch clock runs
+while the guard is stopped. With idle gating on, a count can therefore survive a
+stop of the guard in which no ok word passes, and with gating off it is lost.
 
 Mixer
 -----
@@ -731,8 +757,9 @@ synchronized value in a third. At the dsp edge at which the second and third dif
 the dsp copy takes the shadows, so the new values are in force from the next cycle.
 While the dsp domain is in reset its copy holds the reset values. The copy takes
 the shadows at the edge that ends the dsp reset, and that load is not synchronized,
-so no ``ring_update`` may be sampled in the 20 dsp cycles before a dsp reset ends. The shadows must not change while a load can be in progress, so two
-``ring_update`` cycles are at least four ``cfg_clk`` cycles apart. A cfg reset
+so no ``ring_update`` may be sampled between 510 and 520 dsp cycles after
+``dsp_rst_n`` rises. The shadows must not change while a load can be in progress,
+so two ``ring_update`` cycles are at least four ``cfg_clk`` cycles apart. A cfg reset
 returns the chain, the shadows and the flag to their reset values (flag 0). The
 first cfg edge after the reset ends (the third rising edge after the pin rises)
 toggles the flag, as a ``ring_update`` would, while the shadows hold their reset
@@ -889,7 +916,8 @@ Every adaptive state holds while no ok word passes, and every pipeline register 
 a gated branch holds only values of words that were not ok when it stops. Gating
 therefore changes no output and no state that a later ok word can see. This is the
 property that the testbench checks by running the same traffic with gating on and
-comparing against the reference model, which does not gate.
+comparing against the reference model, which does not gate. In release 1.0 the null
+guard's count is the exception (see LO loop).
 
 Resets
 ------
@@ -899,15 +927,31 @@ through a two-flop synchronizer built on ``DFFASRHQNx1``. All other registers re
 synchronously, because no ASAP7 scan flop has an asynchronous reset. In test mode
 the synchronizers are bypassed from the pins.
 
-Each ring-writing domain ends its reset with a marker fill. While the synchronized reset is
-asserted the write pointer holds 0 and slot 0 is written with markers. After it is
-released, the write pointer counts from 0 and writes markers for 512
-cycles while the input port is ignored. The domain's reset ends after the fill. The
-first port word accepted is the one sampled at the 514th rising edge of the
-domain's clock after the pin rises (two edges for the synchronizer and 512 for the
-fill). The dsp datapath is held in reset until the same point. The fill follows the release,
-not the assertion, because a counter that starts from an unknown state cannot be
-sequenced while it is held in reset.
+Each ring-writing domain ends its reset with a marker fill. While the synchronized
+reset is asserted the write pointer holds 0. After it is released, the write
+pointer counts from 0 and writes markers for 512 cycles while the input port is
+ignored. The domain's reset ends after the fill. The first port word accepted is
+the one sampled at the 514th rising edge of the domain's clock after the pin rises
+(two edges for the synchronizer and 512 for the fill). The dsp datapath is held in
+reset until the same point. The fill follows the release, not the assertion,
+because a counter that starts from an unknown state cannot be sequenced while it
+is held in reset.
+
+The data rings are written in every cycle, so slot 0 is written with markers while
+the dsp reset is asserted. Their reader is the dsp domain itself, which reads
+markers while it is in reset. The tone rings are not written while the synchronized
+tone reset is asserted, so the tone reads that the dsp domain issues before it
+stops reading (see Rings and alignment) still find the words written before the
+reset. The tone write enable is a register, so that the asynchronous assertion
+never reaches the macros' enables. At the tone edge at which the assertion arrives
+it still enables the write of the word accepted before it, and the fill's first
+write (slot 0) is enabled from the release.
+
+In release 1.0 the tone rings are written in every cycle, like the data rings, so
+slot 0 is written with markers while the tone reset is asserted. A read of slot 0
+that the dsp domain issues before it stops reading can then return a marker, or
+data of neither word when it meets the marker write, in place of the word written
+before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -923,8 +967,8 @@ sequenced while it is held in reset.
    * - ``tone_rst_n``
      - 4 ``tone_clk`` cycles
      - 514 tone cycles after the pin rises
-     - dsp sees only marker tone words until it has reloaded ``R`` after the tone
-       fill, so no word is ok
+     - dsp tone reads deliver markers from the cycle after the synchronized fill
+       flag falls until ``R`` is loaded again after the tone fill, so no word is ok
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - at the third ``cfg_clk`` edge after the pin rises (automatic update)
@@ -973,7 +1017,11 @@ last shift edge until 20 fast cycles after ``scan_en`` rises again. The two capt
 pulses come 7 to 9 fast cycles after ``scan_en`` falls. The tester keeps
 ``scan_en`` low for at least 16 fast cycles. ``test_mode`` changes only while
 ``scan_en`` is high, ``scan_clk`` is quiet and all three resets are held low, and
-the resets stay low for at least their minimum length after the change.
+the resets stay low for at least their minimum length after the change. After
+power-up, ``test_mode`` stays low while both functional clocks run for at least
+four cycles, and then rises under the rule for changing it. The sequencer flops of
+each controller are set only while ``test_mode`` is low, and after a start in test
+mode they would run on from their power-up state.
 
 ``test_mode`` moves the select and the gate enables directly, without the
 sequence above, because the controller's sequencer only runs in test mode. A
