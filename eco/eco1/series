@@ -28,3 +28,12 @@ agc-dead-band-ends-design.patch
 tone-reset-writes-design.patch
 first-word-design.patch
 null-count-design.patch
+tone-reset-writes-model.patch
+tone-reset-writes-cases.patch
+tone-reset-writes-bench.patch
+first-word-model.patch
+first-word-cases.patch
+first-word-bench.patch
+null-count-model.patch
+null-count-cases.patch
+null-count-bench.patch
