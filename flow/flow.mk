@@ -143,11 +143,15 @@ define eco_pass
 	! grep -E "^\[ERROR" $(FLOW_LOGS)/$(3).log | grep -v "^\[ERROR DRT-1231\]"
 endef
 
+# Each pass keeps its database, so that a run stopped in the second pass resumes there.
 eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco*
+$(FLOW_RESULTS)/5_4_eco_first.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco*
 	$(call eco_pass,5_3_fillcell,5_4_eco_first,5_4_eco_first)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_4_eco_first.odb
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_first.spef
 	$(call eco_pass,5_4_eco_first,5_route,5_5_eco_second)
 
 # FINISHING
