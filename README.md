@@ -14,13 +14,12 @@ The block is **signed off** as release 1.0: run r10 (`runs/r10_clean_run.rst`), 
 uninterrupted `make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`,
 ended with SIGNOFF PASS, every project check passed on the same routed database, and
 `signoff run signoff/shrx.toml --release` passed on it too. Every figure in the table
-below comes from that run. Its sign-off has not been repeated: a clean rebuild of the same
-commit on another machine stopped in the ECO stage (see Release 1.0), runs r11 and r12 of
-release 1.0.1 stopped there too, and runs r13 and r15 ran through every step and ended
-with SIGNOFF FAIL on spacing faults of M6 beside the `scan_clk` trunks alone (one in r13,
-four in r15), every other item and every project check passing (see Release 1.0.1, not
-signed off). Release 1.1, a functional ECO, is in work: its stage misses its setup aim on
-r15's database and has not been routed (see Release 1.1). The open rows stand in
+below comes from that run. Release 1.1 changes the function in five places (MIMO update
+rounding, the gain loop's dead band, and three mends at a tone reset, after a dsp reset and
+under idle gating) and is laid out by the whole flow from the patched sources (`make
+signoff`); its first run, r16, routed clean but had not ended when this commit was made
+(see Release 1.1). Release 1.0.1, the rebuild of 1.0 with the flow's fixes, is not signed off: runs r13 and r15 ended with SIGNOFF FAIL on
+M6 spacing beside the `scan_clk` trunks alone (see Release 1.0.1). The open rows stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -80,14 +79,20 @@ Closed:
   `doc/integration.rst` with the measured clock, supply and chain figures of r10.
 
 Open:
+- Release 1.1 is not signed off: run r16 had not ended when this commit was made (row
+  `release_1_1`). An early read of its first ECO pass passed routing, with the `scan_clk`
+  trunks at the least width, and failed hold at FF by 12.4 ps into the tone ring macros,
+  which its second pass was repairing. The sign-off of r16's final database, its views and
+  the project's own checks on it have not run. The first full sign-off of 1.1 must run with
+  `SIGNOFF_FLAGS=--record`, since `runs/signoff.csv` has no row for `shrx_1_1` yet.
 - Reproducibility (`rebuild` in `signoff/pending`): release 1.0.1 is not signed off.
   Runs r13 (commit 36f2ed5) and r15 (commit 333bc8b), each one `make signoff` of the
   release from an empty `build/`, ran every step, passed 27 sign-off items, every project
   check and every view, and failed `routing` on signal wires 64 nm from a `scan_clk`
   trunk on M6, where the kit asks 72 nm beside a wire that wide (one fault in r13, four in
   r15, all where the trunks leave their buffers at the north pin). The router's own check
-  does not flag them, also with the trunk rule's spacing at 96 nm (record r15).
-- Release 1.1 (row `eco1_setup`): see Release 1.1.
+  does not flag them. The trunks now have the least width, which run r16 of release 1.1
+  carries; release 1.0.1 has not been run with it.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reference-model misses of the third review: acquisition after exactly 576 words in
@@ -111,73 +116,73 @@ MIMO start (53 of 100 random channels above 1% without the blind phase) and the 
 step that rounds to zero at large `agc_shift`. Synthesis of the assertion-only
 changes of that commit is unchanged.
 
-## Release 1.1 (in work, not built)
+## Release 1.1 (laid out by run r16, not yet signed off)
 
-Release 1.1 makes two changes as a functional ECO on release 1.0's routed database: the
-MIMO update rounds to nearest (a round bit for each of the 16 step entries enters the
-accumulate as its carry), and the gain loop holds its step in a dead band while
-`56 * agc_target < P_T < 72 * agc_target`. The specification states both for 1.1 beside
-what 1.0 does, the plan gives the RTL and ECO steps, and a review of the two (U1 to U11 in
-`doc/design_review.rst`) was entered before the patch was written. Release 1.0's `rtl/`,
-flow scripts and `signoff/shrx.toml` are unchanged; every RTL, model, case and testbench
-change is a patch in `eco/eco1/` that `make eco1-copy` applies to a copy in `build/eco1/`.
+Release 1.1 changes the function in five places, each stated in the specification beside
+what release 1.0 does:
 
-Done so far:
-- Reference model of 1.1: model check T9 passes (off-diagonal mean +0.6, 1.0: -22.0) and
-  T5 passes on its noise sequence (2.5% at full scale, 1.0: 10.7%), but over 40 noise
-  sequences 5 exceed 5% at `agc_shift` 12 (row `agc_gain_swing`). T1 and T4 still fail
-  with the thresholds unchanged (1 of 100 late startups at 12 LSB noise; 1 and 3 of 700
-  lasting at the two ends of the level window).
-- RTL patch, its unit checks (`make eco1-unit`, every shift 0 to 31 and the band's ends,
-  and six wrong copies that each fail), and the bench of the patched copy: 12 runs of 30
-  cases pass on the patched RTL (`make eco1-bench`); the eight new cases fail on release
-  1.0's RTL. Mutants on the patched RTL: 26 of 30 and 19 of 20 caught, the five survivors
-  of 1.0. Coverage 99.67% of lines and 98.94% of branches. Bench, mutants and coverage were
-  run again on the patch's present form of the round bits, with the same figures.
-- `make ci` runs the copy's lock, design and bench, the unit checks, the case check and the
-  four-state run of the patched RTL (`make eco1-ci`). The whole of `make ci` took 21 and 24
-  minutes in two clean clones with an empty HOME, each beside a flow run on the same machine. What does not
-  fit in it and is left to `make signoff`: mutants and coverage of the patched RTL (about 3
-  minutes more on 6 threads), the ECO stage (a routed release database, hours) and every
-  check of the ECO's database.
+- the MIMO update rounds to nearest (a round bit for each of the 16 step entries enters the
+  accumulate as its carry);
+- the gain loop holds its step in a dead band while `56 * agc_target < P_T < 72 * agc_target`;
+- the tone rings are not written while the synchronized tone reset is asserted, so a tone
+  reset in traffic no longer overwrites slot 0 while the dsp side still reads it (their write
+  enable is a register in the tone write sequencer);
+- the tone read counter is loaded in the cycle that ends a dsp reset, so at `Ld` = 0 the first
+  data word after the reset is paired (with `Lt` of 256 or more the first word paired is the
+  next one, as the interface and integration notes state);
+- the null guard's count changes only on ok words, so idle gating changes no state.
 
-Open:
-- Setup of the new paths (row `eco1_setup`). The ECO stage (`make eco1-stage`, scripts in
-  `eco/`) ran on run r15's routed database (record `runs/eco1_stage_r15.rst`) to timing
-  repair after incremental global routing, in 11 minutes: 338 changed registers, 4,828 patch
-  cells and the 16 round bits (two or three at the end of each dsp chain) and 12 scan buffers
-  placed, 4,078 released cells removed, no kept cell moved, 45 released cells resized in place
-  or buffered, and its logic equals the patched synthesis at all 17,966 compared points. On the
-  stage's estimate the new paths end at -17.2 ps of setup at SS (10 dsp endpoints below 0; aim
-  +10 ps), from -119.0 ps before the repair; hold at FF is +6.2 ps, +12.3 ps into the ring
-  macros. The same stage with the round bits in other forms of the same RTL gave +10.3 ps and
-  -124.7 ps on run r13's database, so the patch's timing follows synthesis's structure, which
-  the stage's repair (held to new cells and to released cells of their own width) does not
-  close. Not tried yet: a timing-driven place step for the new cells, gate cloning and buffer
-  removal on new cells only, a tighter synthesis target for the changed cones.
-- The round bits stay a packed 4 by 4 array in the RTL patch, each bit written by a process
-  of its own and read through an unpacked copy (`round_carry`), so that Icarus compiles the
-  patched `mimo_update`; the four-state run passes on the patched RTL (`make eco1-four-state`,
-  now part of `make ci`). The first form (the packed array written in the loops, 80,914 cells)
-  did not compile in Icarus, and one 16-bit vector synthesized to 80,819 cells; the form now
-  in the patch synthesizes to 80,511.
-- The sign-off configuration of 1.1 (`signoff/shrx_eco1.toml`) is complete, with a frozen
-  table on the released database and goals on the ECO's size, and `make signoff-eco1` (part of
-  `make signoff`) runs the stage, the views, the command and the project's checks on the ECO's
-  database. Its goals were bounded from the stage's patch on r10's database (5,157 cells and
-  flops, 4,010 removed); the patch on r15's database is smaller (4,844 and 4,078). Its frozen
-  check has run only on an earlier repaired database at global routing: all items passed with
-  the removed cells and the 16 round bits excepted (`make eco1-frozen-check
-  ECO1_FROZEN_DB=...`), and it failed on a copy with one released cell moved
-  (`make eco1-frozen-fails`).
-- The project's own checks of 1.1 (`make eco1-own-checks`) have run only on an earlier
-  repaired database of the stage, before routing (record `runs/eco1_own_checks_repair.rst`):
-  six passed, and the floorplan check (round bits then mid-chain) and the four-state run (not
-  compiled) failed; both causes are mended since, and the checks have not been rerun.
-- Not run for 1.1: detailed routing, extraction, the final steps, shift-mode timing at
-  sign-off, the project's own checks on a routed database, and `make signoff-eco1`.
+Release 1.0's `rtl/`, model, cases and testbench stay as built. Every change of 1.1 is a
+patch in `eco/eco1/` (listed in `eco/eco1/series`) that `make eco1-copy` applies to a copy
+in `build/eco1/`. Each of the last three changes has a model patch, a bench case that failed
+on the RTL without its mend and passes with it (`tone_reset_slot`, `tone_reset_collision`,
+`first_word`, `null_count_stop`), and a requirement in the case generator that checks the
+expected behaviour itself. The whole bench of the copy passes (12 runs, 34 cases), as do the
+unit checks of the rounding and the dead band with their six wrong copies (`make eco1-unit`)
+and the four-state reset run of the patched RTL (`make eco1-four-state`).
 
-## Release 1.0.1 (in work, not signed off)
+Release 1.1 is laid out by the whole flow from the patched copy: `make signoff` builds the
+copy, runs the flow on its RTL, and judges the result with `signoff/shrx_1_1.toml`, the
+project's own checks of 1.1 (`make own-checks-1-1`) and the views' load test. The functional
+ECO that made 1.1 from release 1.0's routed database (`eco/eco1_stage.mk`,
+`eco/eco1_signoff.mk`, the `eco/eco1_*` scripts and `signoff/shrx_eco1.toml`) is no longer
+part of the build or of CI. It stays in the tree and runs at commit 2ef25c3, before the
+three mends (`make eco1-stage ECO1_RELEASED=...`; record `runs/eco1_stage_r15.rst`, where its
+repair left -17.2 ps of setup on the new paths).
+
+Run r16 (record `runs/r16_release_run.rst`) is the first `make signoff` of release 1.1,
+from a clean clone of commit 3465fd5 with an empty `build/`; the bench of commit 4d72432,
+which adds the four cases, was pulled into the clone before its sign-off step. It had not
+ended when this commit was made:
+
+- Synthesis gave 81,235 cells, global routing had no overflow, detailed routing ended at 0
+  violations, and the first ECO pass (10 clock buffers moved out of macro channels, 15 slew
+  nets, 14 hold buffers) rerouted every signal net clean on its first try.
+- Early read: the first pass's database, taken through the final steps and GDS in a folder
+  of its own and judged with `signoff/shrx_1_1.toml`, passed 27 items, routing
+  among them, and failed `slack` (hold at FF -12.4 ps into `u_ring_b`'s write data, 40
+  endpoints, after the first pass moved six of the tone tree's buffers out of the macro
+  channels) and `record` (no row for `shrx_1_1` in `runs/signoff.csv`, which only a full run
+  with `--record` writes). Setup at SS was +2.1 ps on an input port path, clock slew 42.3 ps,
+  IR drop 1.83%, 79.05 mW. Its bench, mutants and coverage ran on the copy of 3465fd5, without
+  the four new cases; two new mutants survived in the tone rings' write enable (row
+  `mutant_survivors`).
+- The second ECO pass read that hold miss on its own extraction (-12.37 ps), inserted 99
+  hold buffers (+5.14 ps on that extraction) and was routing when this commit was made. The
+  flow now keeps each pass's database (commit 8cb40d1), so `make signoff` on r16's build
+  resumes at the second pass.
+
+Other work on release 1.1 that stands as before: model check T9 passes in 1.1's model
+(off-diagonal mean +0.6, 1.0: -22.0) and T5 passes on its noise sequence (2.5% at full
+scale, 1.0: 10.7%), but over 40 noise sequences 5 exceed 5% at `agc_shift` 12 (row
+`agc_gain_swing`); T1 and T4 still fail with the thresholds unchanged. Mutants on the patched
+RTL before the three mends: 26 of 30 and 19 of 20 caught, the five survivors of 1.0;
+coverage 99.67% of lines and 98.94% of branches. `make ci` runs the copy's lock, design and
+bench, the unit checks, the case check and the four-state run of the patched RTL
+(`make eco1-ci`); it passed in a clean clone of commit 4d72432 with an empty HOME in 48
+minutes, beside run r16. Mutants and coverage of the patched RTL are left to `make signoff`.
+
+## Release 1.0.1 (not signed off)
 
 Release 1.0.1 makes the rebuild of the block repeatable and gives its margins room. What the
 flow has gained since release 1.0 (records `runs/r11_release_run.rst` to
@@ -220,7 +225,9 @@ Against r10 (release 1.0): setup +4.1 to +10.3 ps
 and hold +0.8 to +6.3 ps, the margins the ECO now aims at; signal slew, clock slew, IR drop
 and power moved by at most 15.1 ps, 1.6 ps, 0.01 points and 0.07 mW. What keeps the release
 open is the routing fault above, which the router does not see (record r15 gives where the
-trunk and the wires lie, and the two ways left to try).
+trunk and the wires lie). Since commit 3465fd5 the `scan_clk` trunks have a rule of their own
+at the least width (triple spacing kept), so no wide-wire spacing applies beside them; it
+holds for `make signoff-release` too, which has not been run with it.
 
 ## Release 1.0
 
@@ -271,18 +278,19 @@ and Python 3.
 | `make unit-sizes` | synthesis with each unit kept, for the plan's size table |
 | `make views-check` | loads each hand-off view in a fresh tool session |
 | `make keep-run RUN=rNN` | copies the routed database, netlist, SPEF and GDS of a run to `build/runs/` |
-| `make signoff` | full rebuild, `signoff run`, the project's own checks and the views of release 1.0.1, then `make signoff-eco1` (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make signoff-release` | the release 1.0.1 part of `make signoff` alone |
+| `make signoff` | release 1.1: the patched copy, the whole flow on its RTL, the views, `signoff run` of `signoff/shrx_1_1.toml`, the project's own checks of 1.1 and the views' load test (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-release` | release 1.0.1: the flow on the released RTL, `signoff run` of `signoff/shrx.toml`, the project's own checks and the views |
 | `make eco1-copy` | the sources of release 1.1 in `build/eco1/`: committed files patched by `eco/eco1/series`, with the case files of `eco/eco1/cases` |
-| `make eco1-model-check`, `make eco1-bench` | the model check and lock, design and bench through `signoff/shrx_eco1.toml`, on that copy |
+| `make eco1-model-check`, `make eco1-bench` | the model check and lock, design and bench through `signoff/shrx_1_1.toml`, on that copy |
 | `make eco1-cases`, `make eco1-cases-check` | regenerate the copy's cases into `eco/eco1/cases`, or fail where they differ from a fresh generation |
 | `make eco1-unit`, `make eco1-ci` | the unit checks of the patched RTL; every ECO check of `make ci` |
-| `make eco1-stage` | the ECO stage on release 1.0's routed database, through timing repair after global routing (in work) |
-| `make eco1-stage-scan-sim`, `make eco1-stage-scan-sim-fails` | the scan flush on the ECO stage's repaired database, and on a copy with one round bit's scan input cut, which must fail |
-| `make eco1-frozen` | the frozen exceptions of `signoff/shrx_eco1.toml`, from the stage's patch and lists for its final database (or `ECO1_FROZEN_DB`) |
-| `make eco1-frozen-check`, `make eco1-frozen-fails` | the frozen check alone on that database, and on a copy with one released cell moved, where it must fail |
-| `make signoff-eco1` | the stage to its final database, its views, `signoff run` of `signoff/shrx_eco1.toml` and the project's checks on it (hours) |
-| `make eco1-own-checks` | the project's own checks on the ECO's final database, with the RTL, bench and cases of the patched copy; `ECO1_CHECK_ODB`, `ECO1_CHECK_NETLIST`, `ECO1_CHECK_SPEF` and `ECO1_CHECK_SYNTH` point them elsewhere |
+| `make own-checks-1-1` | the project's own checks of release 1.1 on the flow's routed database, with the RTL, bench and cases of the patched copy |
 
 `build/` may be a link to a cache folder; every flow stage reruns when the content of
-its inputs changes.
+its inputs changes. The flow takes release 1.0's sources by default and release 1.1's with
+`FLOW_DESIGN=build/eco1/design.json`, which `make signoff` gives.
+
+The functional ECO stage of release 1.1 (`eco/eco1_stage.mk`, `eco/eco1_signoff.mk`, the
+`eco/eco1_*` scripts and `signoff/shrx_eco1.toml`) stays in the tree outside the build and
+CI. It runs at commit 2ef25c3, where its targets (`make eco1-stage`, `make signoff-eco1`,
+`make eco1-frozen-check` and the rest) are listed in that commit's README.
