@@ -37,3 +37,7 @@ first-word-bench.patch
 null-count-model.patch
 null-count-cases.patch
 null-count-bench.patch
+
+# TONE RINGS IN TEST MODE
+tone-rings-test-mode-bench.patch
+tone-rings-test-mode-runs.patch

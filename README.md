@@ -137,7 +137,10 @@ patch in `eco/eco1/` (listed in `eco/eco1/series`) that `make eco1-copy` applies
 in `build/eco1/`. Each of the last three changes has a model patch, a bench case that failed
 on the RTL without its mend and passes with it (`tone_reset_slot`, `tone_reset_collision`,
 `first_word`, `null_count_stop`), and a requirement in the case generator that checks the
-expected behaviour itself. The whole bench of the copy passes (12 runs, 34 cases), as do the
+expected behaviour itself. The bench case `tone_rings_test_mode` checks that the tone rings are
+not written in test mode. It leaves test mode without a reset, twice with different tone words
+in the shift, and the outputs afterwards must match. It fails when the write enable ignores
+`test_mode`. The whole bench of the copy passes (12 runs, 35 cases), as do the
 unit checks of the rounding and the dead band with their six wrong copies (`make eco1-unit`)
 and the four-state reset run of the patched RTL (`make eco1-four-state`).
 
