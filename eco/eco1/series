@@ -41,3 +41,6 @@ null-count-bench.patch
 # TONE RINGS IN TEST MODE
 tone-rings-test-mode-bench.patch
 tone-rings-test-mode-runs.patch
+
+# TONE BRANCH SHIFT EDGE
+tone-shift-edge-bench.patch

@@ -140,9 +140,12 @@ on the RTL without its mend and passes with it (`tone_reset_slot`, `tone_reset_c
 expected behaviour itself. The bench case `tone_rings_test_mode` checks that the tone rings are
 not written in test mode. It leaves test mode without a reset, twice with different tone words
 in the shift, and the outputs afterwards must match. It fails when the write enable ignores
-`test_mode`. The whole bench of the copy passes (12 runs, 35 cases), as do the
-unit checks of the rounding and the dead band with their six wrong copies (`make eco1-unit`)
-and the four-state reset run of the patched RTL (`make eco1-four-state`).
+`test_mode`. Its shift inputs change 400 ps after each rise of `scan_clk`, inside the shift
+budgets, and the tone word left on `tone_in` after the last rise differs between the runs, so
+the case also fails when the tone branch shifts on the falling edge of `scan_clk`. The whole
+bench of the copy passes (12 runs, 35 cases), as do the unit checks of the rounding and the
+dead band with their six wrong copies (`make eco1-unit`) and the four-state reset run of the
+patched RTL (`make eco1-four-state`).
 
 Release 1.1 is laid out by the whole flow from the patched copy: `make signoff` builds the
 copy, runs the flow on its RTL, and judges the result with `signoff/shrx_1_1.toml`, the
