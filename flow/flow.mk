@@ -39,7 +39,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/back_end.mk $(wildcard flow/hooks/*ct
 	$(sort $(wildcard flow/constraints/*.sdc))
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/route.mk $(wildcard flow/hooks/*route*.tcl)
 ECO_INPUTS = $(FLOW_STAMPS)/route.sha flow/eco_extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/port_hold.tcl flow/port_nets.tcl
-FINAL_INPUTS = $(FLOW_STAMPS)/eco.sha
+BALANCE_INPUTS = $(FLOW_STAMPS)/eco.sha flow/eco_skew.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/balance.sha
 
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so a stage
 # reruns on a change of content and never on a date alone.
@@ -69,7 +70,10 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
 	$(call write_stamp,$(ECO_INPUTS))
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco.sha FORCE
+$(FLOW_STAMPS)/balance.sha: $(FLOW_STAMPS)/eco.sha FORCE
+	$(call write_stamp,$(BALANCE_INPUTS))
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/balance.sha FORCE
 	$(call write_stamp,$(FINAL_INPUTS))
 
 # SYNTHESIS
@@ -147,12 +151,31 @@ endef
 eco: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_4_eco_first.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco*
+	rm -f $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_3_fillcell.spef $(FLOW_RESULTS)/5_4_eco* $(FLOW_RESULTS)/5_5_eco*
 	$(call eco_pass,5_3_fillcell,5_4_eco_first,5_4_eco_first)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_4_eco_first.odb
-	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_first.spef
-	$(call eco_pass,5_4_eco_first,5_route,5_5_eco_second)
+$(FLOW_RESULTS)/5_5_eco_second.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/5_4_eco_first.odb
+	rm -f $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_4_eco_first.spef $(FLOW_RESULTS)/5_5_eco*
+	$(call eco_pass,5_4_eco_first,5_5_eco_second,5_5_eco_second)
+
+# CLOCK BALANCE
+# The first ECO pass moves clock buffers out of the macro channels, which lengthens the wires to some
+# macro clock pins (run r16: tone_clk skew 94.6 ps at SS). The buffers that drive the earliest sinks are
+# swapped to a higher threshold voltage on the routed database's own extraction, until the sinks behind
+# each clock's gates spread over at most 75 ps at SS, 5 ps inside the limit. The wires stand.
+BALANCE_SESSION = openroad -exit -no_init -no_splash -threads 1 flow/eco_skew.tcl
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/balance.sha | $(FLOW_RESULTS)/5_5_eco_second.odb
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_5_eco_second.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_skew_extract ECO_INPUT=5_5_eco_second
+	test -f $(FLOW_RESULTS)/5_5_eco_second.spef
+	BALANCE_LIBERTY="$(call flow_setting,SLOW_LIB_FILES)" BALANCE_INPUT=$(FLOW_RESULTS)/5_5_eco_second.odb \
+		BALANCE_SPEF=$(FLOW_RESULTS)/5_5_eco_second.spef BALANCE_SKEW_PS=75 BALANCE_OUTPUT=$(FLOW_RESULTS)/5_6_skew.odb \
+		$(BALANCE_SESSION) > $(FLOW_LOGS)/5_6_skew.log 2>&1 || true
+	grep "^CLOCK BALANCE" $(FLOW_LOGS)/5_6_skew.log
+	grep -q "^CLOCK BALANCE DONE" $(FLOW_LOGS)/5_6_skew.log
+	cp $(FLOW_RESULTS)/5_5_eco_second.sdc $(FLOW_RESULTS)/5_route.sdc
+	mv $(FLOW_RESULTS)/5_6_skew.odb $@
 
 # FINISHING
 final: $(FLOW_RESULTS)/6_final.odb
