@@ -17,7 +17,7 @@ Hand-off views
 
 ``make views`` writes the views from the routed database into ``build/views/``,
 and ``make views-check`` loads each of them in a fresh tool session and writes
-``build/views/check/summary.txt``. In run r10, the run of release 1.0, every view
+``build/views/check/summary.txt``. In run r16, the run of release 1.1, every view
 below was written from the routed database and each loaded in a fresh tool
 session (VIEWS CHECK PASS).
 
@@ -133,7 +133,7 @@ implementation plan*, Power grid). The block was analysed as a single level that
 owns the whole limit, counted from its M9 pins with ideal supplies there. Drops in
 a hierarchy add, so the chip must keep its own drop to the block's M9 pins within
 what the block leaves over. The share used by the block, from the sign-off of
-run r10:
+run r16 (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -145,14 +145,14 @@ run r10:
      - Share of the 2% limit used
      - Sign-off
    * - ``VDD``
-     - 1.480%
+     - 1.487%
      - 10.40 mV
      - 74%
      - pass
    * - ``VSS``
-     - 1.637%
-     - 11.50 mV
-     - 82%
+     - 1.826%
+     - 12.80 mV
+     - 91%
      - pass
 
 The drop is computed at the sustained workload's power at the typical corner,
@@ -164,8 +164,8 @@ With traffic stopped, idle gating stops five of the six dsp branches
 (specification, Idle gating). The target for the per-port idle budget is a
 standard-cell power of at most 15% of full load, measured by ``make idle-power``
 on the routed netlist with its own extraction at the typical corner, from the
-activity of the sustained workload and of a port-down run. Run r10 gave 11.48%
-(6.275 mW against 54.650 mW).
+activity of the sustained workload and of a port-down run. Run r16 gave 11.47%
+(6.259 mW against 54.556 mW).
 
 Clocks
 ------
@@ -204,7 +204,7 @@ every sink, macro clock pins included, in func and capture at both corners. The
 converters' budgets assume this. Setup uncertainty is 3% of each period and hold
 uncertainty 10 ps.
 
-The figures below are those of run r10, printed by
+The figures below are those of run r16 (release 1.1), printed by
 ``scripts/integration_figures.py``, which writes this table and the supply and
 scan chain tables from the clock tree report (``make clock-tree-report``) and the
 sign-off report. Insertion is the latest sink's arrival and skew the spread over
@@ -226,39 +226,39 @@ from.
      - Mean arrival FF
    * - ``dsp_clk``
      - func
-     - 319.7
-     - 58.6
-     - 270.4
-     - 233.4
-     - 62.4
-     - 183.9
+     - 315.7
+     - 57.7
+     - 270.7
+     - 222.8
+     - 53.9
+     - 183.0
    * - ``dsp_clk``
      - capture
-     - 319.7
-     - 58.6
-     - 270.4
-     - 233.4
-     - 62.4
-     - 183.9
+     - 315.7
+     - 57.7
+     - 270.7
+     - 222.8
+     - 53.9
+     - 183.0
    * - ``tone_clk``
      - func
-     - 261.3
-     - 62.4
-     - 186.7
-     - 179.6
-     - 46.5
-     - 127.4
+     - 278.4
+     - 73.4
+     - 193.9
+     - 198.8
+     - 73.5
+     - 135.7
    * - ``tone_clk``
      - capture
-     - 261.3
-     - 62.4
-     - 186.7
-     - 179.6
-     - 46.5
-     - 127.4
+     - 278.4
+     - 73.4
+     - 193.9
+     - 198.8
+     - 73.5
+     - 135.7
 
-Both fast clocks meet the insertion and skew limits at both corners in run r10,
-and the worst clock slew at a register is 47.6 ps at the typical corner (limit
+Both fast clocks meet the insertion and skew limits at both corners in run r16,
+and the worst clock slew at a register is 42.4 ps at the typical corner (limit
 60 ps).
 
 Port timing
@@ -405,8 +405,8 @@ flops, the reset synchronizers and the macros are outside the chains.
 The two-pulse behaviour and the return to shift are checked by a zero-delay
 simulation of the netlist (``make testmode-sim NETLIST=...``), which writes a
 table of pulses per controller and capture, the shortest high and low phase seen,
-and the shift pulses after each return. On the routed netlist of run r10 it gave
-the table below, and the synthesized netlist gave the same pulses. The capture
+and the shift pulses after each return. On the routed netlists of runs r10 and
+r16 it gave the table below, and the synthesized netlists gave the same pulses. The capture
 case runs four captures at one phase, the handover sweep twenty captures with the
 scan enable's fall stepped over a fast cycle, and review cases R5 and S4 their own
 sequences. Times are in ps, and the first pulse in fast cycles after ``scan_en``
@@ -508,7 +508,7 @@ There are eight chains. Bits 0 to 5 of ``scan_in`` and ``scan_out`` carry the si
 dsp chains, bit 6 the tone chain and bit 7 the cfg chain. No chain crosses between
 clock domains. The dsp chains are balanced and set the shift time, at 10 ns per
 flop of the longest chain, so a full load takes about 12.2 us. The lengths below
-are those of run r10, printed by ``scripts/integration_figures.py`` from the
+are those of run r16, printed by ``scripts/integration_figures.py`` from the
 flow's chain report. The chains are stitched at placement and later stages keep
 them.
 
@@ -521,25 +521,25 @@ them.
      - Flops
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
-     - 1,218
+     - 1,220
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
-     - 1,218
+     - 1,221
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``dsp_clk``
-     - 1,218
+     - 1,221
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
-     - 1,218
+     - 1,220
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``dsp_clk``
-     - 1,218
+     - 1,221
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``dsp_clk``
-     - 1,218
+     - 1,221
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``tone_clk``
-     - 147
+     - 148
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``cfg_clk``
      - 251

@@ -524,6 +524,14 @@ database (``eco/eco1_stage.mk`` and the scripts beside it, with the sign-off
 configuration ``signoff/shrx_eco1.toml``) stays in the tree outside the build and
 CI. It runs at commit 2ef25c3, before the three mends.
 
+The first ECO pass moves large clock buffers out of the macro channels, which
+lengthens the wires to some macro clock pins. In run r16 this left the tone clock's
+sinks 94.6 ps apart at SS, against the limit of 80 ps. A skew stage after the
+second pass (``flow/eco_skew.tcl``) therefore reads the routed database's own
+extraction at SS and swaps the buffer that drives each clock's earliest sink to the
+next higher threshold voltage, until the sinks behind the gates spread over at most
+75 ps. A swap keeps the cell's footprint and pins, so no wire changes.
+
 Sign-off of 1.1
 ~~~~~~~~~~~~~~~
 

@@ -1,134 +1,152 @@
-r16: the first layout of release 1.1 by the whole flow, read at the first ECO pass
-==================================================================================
+r16: release 1.1 laid out by the whole flow and signed off
+==========================================================
 
-``make signoff`` of commit 3465fd5 from a clean clone with an empty ``build/``, ``NUM_CORES = 8``,
-started at 20:40 on a new machine of 15 cores. It builds the patched copy of release 1.1 (the
-rounding, the dead band and the three mends of 6eccb32), runs the flow on its RTL and judges the
-result with ``signoff/shrx_1_1.toml``. The bench of commit 4d72432, which adds the cases of the three
-mends, was pulled into the clone at 21:35, before any sign-off step; it changes no flow input. The
-``scan_clk`` trunks have the least width in this run (``scan_trunk`` rule, 3465fd5), the dsp and tone
-trunks triple width, as in r15.
+``make signoff`` of commit 3465fd5 from a clean clone with an empty ``build/``, ``NUM_CORES = 8``, on
+a machine of 15 cores. It builds the patched copy of release 1.1 (the rounding, the dead band and the
+three mends of 6eccb32), runs the flow on its RTL and judges the result with
+``signoff/shrx_1_1.toml``, the project's own checks of 1.1 and the views' load test. The
+``scan_clk`` trunks have the least width in this run (``scan_trunk`` rule), the dsp and tone trunks
+triple width, as in r15.
 
-The run had not ended when this record was written: its second ECO pass was still routing. The
-sign-off of its final database has not run. To read the first pass's result, its database
-(``5_4_eco_first.odb``) was copied to a folder of its own, taken through the flow's final steps and
-GDS there (``do-finish do-gds``, 4 threads), and judged with ``signoff run signoff/shrx_1_1.toml -D
-results=...`` (the early read below). That database is not the release's.
+The run was stopped in its second ECO pass by the end of a working session. The clone was then
+moved to e62cedc, whose flow keeps each ECO pass's database (8cb40d1), and ``make signoff
+SIGNOFF_FLAGS=--record`` resumed at the second pass; no earlier stage's inputs had changed, so
+nothing before it ran again. The bench of 1b699ad (case ``tone_rings_test_mode``) was pulled into
+the clone before that run's sign-off step. That first sign-off passed, and the project's clock-tree
+report failed on the tone clock's skew. The skew stage of c3fa682 was then added, the second pass's
+database was renamed by hand to the name that commit gives it (``5_5_eco_second.odb``, with its
+``.sdc``), and ``make signoff SIGNOFF_FLAGS=--record`` of c3fa682 (bench of 824cf93) reran the skew
+stage, the final steps, GDS, views, the whole sign-off and the own checks on the same build. Every
+figure below comes from that last pass unless it is marked otherwise.
 
 The steps
 ---------
 
-Synthesis of the patched RTL gave 81,235 cells (release 1.0: 80,326; the ECO stage's synthesis
-of 1.1 before the mends: 80,511), placement 52% of the core. The tree placed the roots where r15's
-were::
-
-    dsp_clk: root moved from (112.192, 62.471) to (114.480, 63.885) um, between the straps of M7 and M6
-    tone_clk: root moved from (25.615, 114.415) to (28.080, 112.485) um, between the straps of M7 and M6
-
-Global routing ended without overflow. Detailed routing ended at 0 violations (24,188, 2,938,
-1,872, 59, 3, 3, 0) after 93 minutes at 27.8 GB. The routed DEF has no tapered M6 or M7 wire on a
-triple-width trunk, and the ``scan_clk`` trunks are at the least width throughout.
+Synthesis of the patched RTL gave 81,219 cells (release 1.0: 80,326), placement 51% of the core.
+Global routing ended without overflow. Detailed routing ended at 0 violations after 93 minutes at
+27.8 GB. The routed DEF has no tapered M6 or M7 wire on a triple-width trunk, and the ``scan_clk``
+trunks are at the least width throughout.
 
 ::
 
     ECO pass 1: worst slack +10.37 ps setup, -0.95 ps hold on the routed extraction
                 10 clock buffers moved out of macro channels (3 to 24 um, six of them tone_clk's);
-                15 slew nets mended (7 split, 6 sized, 2 buffered); 14 hold buffers
-                every signal net torn up: 23,488 -> 0 violations, routed on try 1 (88 minutes)
+                15 slew nets mended; 14 hold buffers; every signal net rerouted clean (88 minutes)
     ECO pass 2: worst slack +8.35 ps setup, -12.37 ps hold on the first pass's extraction
-                (u_ring_b.bank[2] wdata_in[5]); 2 cells swapped to a faster Vt, 99 hold buffers
-                (least hold +5.14 ps); every signal net torn up, routing when this record was written
+                (u_ring_b.bank[2] wdata_in[5]); 2 Vt swaps, 99 hold buffers (+5.50 ps after);
+                23,522 -> 0 violations, routed on try 1 (83 minutes, 29.5 GB peak)
+    Skew stage: tone_clk 94.6 -> 73.4 ps at SS in four swaps (macro_clock_buffer_3 SL -> L -> R,
+                clkbuf_4_14_0_tone_clock and clkbuf_4_12_0_tone_clock SL -> L); dsp_clk 57.7 ps, untouched
 
-The first pass moved six of the tone tree's buffers out of the channels between the ring macros,
-by up to 24 um, and so moved the tone macros' clock against the ``tone_entry`` flops that write them.
-Its repair timed those paths on the old wires, and the second pass's extraction shows the miss that
-the early read found as well.
+The first pass moved six of the tone tree's buffers out of the channels between the ring macros.
+That lengthened the wires to the macro clock pins of ``u_ring_b`` (the latest, 278.5 ps at SS), while
+``u_ring_a.bank[1]`` kept its early buffer (183.9 ps). The first sign-off did not see it, since no
+setup or hold path failed, but the clock-tree report did::
 
-.. image:: images/r16_pass1_route.png
+    tone_clk  select output 56.6 ps, insertion 278.5 ps ok, skew 94.6 ps OVER
+              latest u_ring_b.bank[3].u_bank.u_ram/wclk (278.5 ps), earliest behind a gate u_ring_a.bank[1].u_bank.u_ram/wclk (183.9 ps)
+    clock_tree_report: limit missed: func slow tone_clk: skew 94.6 ps over 80 ps
+    clock_tree_report: limit missed: func fast tone_clk: skew 83.4 ps over 80 ps
+
+The late side cannot be made faster without moving buffers again, since its buffers are SLVT
+already. The skew stage slows the early side instead, by swapping the driver of the earliest sink to
+the next higher Vt of the same footprint, so no wire changes. Worst setup and hold at SS on the
+stage's own extraction stayed at +12.26 and +26.73 ps, and sign-off's slack did not move.
+
+.. image:: images/r16_final.png
    :width: 480
 
-First ECO pass's database of r16 after the final steps, coloured by unit.
+Final database of r16, coloured by unit.
 
-Early read of the first pass
-----------------------------
+Sign-off
+--------
 
-``signoff run signoff/shrx_1_1.toml -D results=...`` on the first pass's database after the final
-steps, 4 threads, 00:49 to 01:47. Note that the clone's patched copy (``build/eco1``) was still the one
-of 3465fd5 at that point, since ``make signoff`` takes the copy again only ahead of its own sign-off
-step. So bench, gatesim, coverage and mutants here ran without the four cases of the three mends and
-with the reference model before its three patches.
+``signoff run signoff/shrx_1_1.toml --out build/signoff/shrx_1_1 -j 8 --record``::
 
-SIGNOFF FAIL on two items, ``slack`` and ``record``; 27 items passed (not applicable: frozen, antenna,
-rebuilt, levels, faults)::
+    figures: bench_words_per_cycle=1 synth_cells=81219 die_area_um2=30354 core_area_um2=29591 cell_area_um2=11315
+             wire_length_um=5.0049e+05 power_mw=79.059 period_ns=1 setup_slack_ns=0.006432 hold_slack_ns=0.005608 ...
+    SIGNOFF PASS shrx_1_1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    FAIL  slack        60 of 63 items passed
-        fail hold/func/FF: -0.012368 ns (at least 0), tone_entry[69]$_SDFF_PP0_/QN to
-             u_ring_b.bank[2].u_bank.u_ram/wdata_in[5]; 40 of 16710 endpoints miss, by 0.1798 ns in all
-        (the same in shift and capture)
-    ERROR record       0 of 1 items passed
-        error run: runs/signoff.csv has no row for shrx_1_1: run once with --record, and commit it
-    PASS  routing      5 of 5 items passed
+The project's own checks of 1.1 passed on the same database: floorplan check, scan flush through
+all eight chains (7,723 flops), the controller simulation on the routed and synthesized netlists,
+the four-state run, the macro collision test, the clock-tree report (``CLOCK TREE PASS``), idle
+power and the views' load test.
 
-.. list-table:: Figures of the early read, against r15 (release 1.0.1)
+.. list-table:: Figures of r16 against r15 (release 1.0.1) and the first sign-off of r16
    :header-rows: 1
 
    * - Figure
      - r15
-     - r16, first ECO pass
+     - r16 before the skew stage
+     - r16
    * - Routing faults
      - 4 (M6 spacing at the ``scan_clk`` trunks)
      - 0
+     - 0
    * - Setup, SS, func and capture
      - +10.3 ps
-     - +2.1 ps (``data_in[11]`` to ``data_entry[11]``)
+     - +6.4 ps
+     - +6.4 ps (``data_in`` to ``data_entry``)
    * - Setup, SS, shift
      - +259.5 ps
-     - +278.0 ps
+     - +278.4 ps
+     - +278.4 ps
    * - Hold, FF, every mode
      - +6.3 ps
-     - -12.4 ps (into ``u_ring_b``'s write data); +15.1 ps at SS
+     - +5.6 ps
+     - +5.6 ps; +26.7 ps at SS
+   * - ``tone_clk`` skew, SS and FF
+     - 63.5 and 47.0 ps
+     - 94.6 and 83.4 ps
+     - 73.4 and 73.5 ps
+   * - ``dsp_clk`` skew, SS and FF
+     - 60.7 and 64.2 ps
+     - 57.7 and 53.9 ps
+     - 57.7 and 53.9 ps
+   * - Insertion, ``dsp_clk`` and ``tone_clk`` at SS
+     - 322.6 and 252.3 ps
+     - 315.7 and 278.5 ps
+     - 315.7 and 278.4 ps
    * - Clock slew at TT
      - 46.0 ps
-     - 42.3 ps
-   * - Static IR drop, worst rail
-     - 1.63%
-     - 1.83%
+     - 42.4 ps
+     - 42.4 ps
+   * - Worst signal slew, SS and FF
+     - 294.7 and 258.5 ps
+     - 253.6 and 263.5 ps
+     - 253.6 and 263.5 ps
+   * - Static IR drop, VDD and VSS
+     - 1.49% and 1.63%
+     - 1.49% and 1.83%
+     - 1.49% and 1.83%
    * - Power
      - 79.05 mW
-     - 79.05 mW
-   * - Cells after routing (``placed_cells``)
+     - 79.07 mW
+     - 79.06 mW
+   * - Cells after routing
      - 84,090
-     - 84,765
-   * - Wire length
-     - 493,114 um
-     - 500,371 um
+     - 84,864
+     - 84,864 (8,993 SLVT, 10.6%)
+   * - Idle power ratio at TT
+     - 11.46%
+     - 11.49%
+     - 11.47% (6.259 against 54.556 mW)
    * - Mutants (all, control)
-     - 26 of 30, 19 of 20 (release 1.0.1's RTL)
-     - 26 of 30, 17 of 20 on 1.1's RTL (survivors 99 and 101 new)
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 29 of 30, 19 of 20
 
-The routing item passed with the ``scan_clk`` trunks at the least width, where r13 and r15 failed on
-M6 spacing beside them. The hold miss is the first pass's move of the tone tree's buffers, which the
-second pass reads on its own extraction (-12.37 ps at the same endpoint) and repairs. The setup
-margin of +2.1 ps on an input port path is below the ECO's aim of 10 ps; the second pass read +8.35
-ps on its extraction and took it to +11.76 ps by two swaps to a faster Vt.
-
-Mutant 99 of this draw (``u_tone_sequencer.writing`` stuck at 1) survived. It gives the tone rings
-the write enable of release 1.1 before the mend, on which the case ``tone_reset_slot`` fails (run in
-the bench of commit 4d72432 on an RTL copy without the mend), and that case was not in this read's
-copy. It has not been run as a mutant against the new cases. Mutant 101 (``'!test_mode'`` stuck at 1 in the
-same enable) survived as well: it writes the tone rings in test mode, and the marker fill after the
-next reset rewrites every slot before a read, so no port shows it; it needs a testbench check of the
-enable in test mode, which has not been written. The other survivors (4, 11, 14, 19 and 93) are the
-five of release 1.0 (row ``mutant_survivors``; 19 makes the change of r10's survivor 20).
-
-The ``record`` item needs a row of figures for the configuration ``shrx_1_1`` in
-``runs/signoff.csv``, which only a full sign-off run with ``--record`` writes; none has run.
+Mutants: the case ``tone_rings_test_mode`` catches 101 (tone rings written in test mode) and 14
+(tone reset held through test mode); in its form of 824cf93, whose shift inputs change just after
+each rise of ``scan_clk``, it also catches 19 (tone branch on the falling edge of ``scan_clk``) and
+4. The case ``tone_reset_slot`` catches 99. Survivors 11 (bit 16 of the marker constant, while
+``fec_data`` is zero for markers) and 93 (branch gates never close, idle power only) remain.
 
 What is not done
 ----------------
 
-- The second ECO pass, the final steps, the views, the sign-off and the project's own checks of
-  r16's own final database. The flow now keeps each ECO pass's database (8cb40d1), so ``make
-  signoff`` on this build resumes at the second pass.
-- The project's own checks (scan flush, controller simulation, clock-tree report, idle power) did
-  not run on the early read's database.
+- Release 1.0.1 (``make signoff-release``) has not run with the narrow ``scan_clk`` trunks.
+- The run is not one uninterrupted ``make signoff``: it resumed after the end of a session at the
+  second ECO pass, and the skew stage came in on the same build with one database renamed by hand.
+  A clean run of c3fa682 from an empty ``build/`` has not been made.
+- The DRC deck ran on 66 of the die's 330 windows, as signoff draws them.

@@ -17,4 +17,4 @@ r13_release_run,36f2ed5,sign-off (SIGNOFF FAIL on routing: one M6 spacing fault 
 r14_release_run,950d464,5_1_grt (stopped: GRT-0116 overflow 172 on M6 and M7 at the dsp controller),80326,not counted,not read,not read,not read,not read,45 on M6 and 127 on M7,not routed,210.76 x 140.40 (die 30354 um2)
 eco1_stage_r15,7953d5d (ECO stage of release 1.1 on run r15's routed database; round bits through round_carry),eco1_4_repair (repair after incremental global routing; not detail-routed),80511 in the patched synthesis (80326 released),85063 (84106 at the start),not read,-17.2 (SS func on the stage's estimate; into changed registers),-107.6,+6.2 (FF; +12.3 into the ring macros),0,not routed,210.76 x 140.40 (die 30354 um2)
 r15_release_run,333bc8b,sign-off (SIGNOFF FAIL on routing: four M6 spacing faults beside the scan_clk trunks; 27 items passed),80326,84090,53.6 (routed),+10.3 (SS func and capture; sign-off slack),0,+6.3 (FF; sign-off slack),0,0 router; 4 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)
-r16_release_run,3465fd5 (release 1.1 by the whole flow; bench of 4d72432),5_5_eco_second (second ECO pass routing when the session ended; early read of the first pass: SIGNOFF FAIL on slack (hold FF -12.4 ps) and record; 27 items passed; routing passed),81235,84765 (first pass),53.9 (first pass routed),+2.1 (SS func and capture; sign-off slack of the first pass),0,-12.4 (FF; sign-off slack of the first pass),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)
+r16_release_run,3465fd5 resumed at e62cedc; skew stage and final steps of c3fa682 (release 1.1 by the whole flow),sign-off (SIGNOFF PASS shrx_1_1: 28 items; every project check and view passed; tone_clk skew 73.4 ps after the skew stage),81219,84864,53.9 (routed),+6.4 (SS func and capture; sign-off slack),0,+5.6 (FF; sign-off slack),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)

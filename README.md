@@ -8,105 +8,80 @@ polarizations with an adaptive 4x4 real MIMO. It runs at 1.0 GHz, one 128-bit wo
 per cycle, and sends 96 bits of 6-bit soft values per cycle to the FEC. The flow is
 OpenROAD-flow-scripts with Tcl hooks and Python for the floorplan.
 
-![routed layout of run r10](runs/images/r10_route.png)
+![routed layout of run r16](runs/images/r16_final.png)
 
-The block is **signed off** as release 1.0: run r10 (`runs/r10_clean_run.rst`), one
-uninterrupted `make signoff` of commit 53fea65 (RTL of 510611d) from an empty `build/`,
-ended with SIGNOFF PASS, every project check passed on the same routed database, and
-`signoff run signoff/shrx.toml --release` passed on it too. Every figure in the table
-below comes from that run. Release 1.1 changes the function in five places (MIMO update
-rounding, the gain loop's dead band, and three mends at a tone reset, after a dsp reset and
-under idle gating) and is laid out by the whole flow from the patched sources (`make
-signoff`); its first run, r16, routed clean but had not ended when this commit was made
-(see Release 1.1). Release 1.0.1, the rebuild of 1.0 with the flow's fixes, is not signed off: runs r13 and r15 ended with SIGNOFF FAIL on
-M6 spacing beside the `scan_clk` trunks alone (see Release 1.0.1). The open rows stand in
-`signoff/pending`.
+The block is **signed off** as release 1.1: run r16 (`runs/r16_release_run.rst`) laid out the
+patched sources of 1.1 by the whole flow (`make signoff`) and ended with SIGNOFF PASS of
+`signoff/shrx_1_1.toml`, with every project check of 1.1 and the load test of every hand-off view
+passing on the same routed database. The figures below come from its last step, `make signoff
+SIGNOFF_FLAGS=--record` of commit c3fa682 on r16's build (see Release 1.1 for how the run was
+resumed). Release 1.0 stays signed off by run r10 (commit 53fea65). Release 1.0.1, the rebuild of
+1.0 with the flow's fixes, is not signed off. The open rows stand in `signoff/pending`.
 
 ## Targets and measured results
 
-| Target | Limit | Measured (run r10) | Source |
+| Target | Limit | Measured (run r16, release 1.1) | Source |
 |---|---|---|---|
 | Throughput | 1 word per cycle | 1.0000 (`bench_words_per_cycle`) | bench `workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +4.1 ps (func and capture), +251.2 ps (shift) | `slack` |
-| Hold at SS and FF | >= 0 in every mode | +0.8 ps at FF, into a macro's write data (estimate: typical-only macro view) | `slack` |
-| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 58.6 ps at SS, 62.4 ps at FF; `tone_clk` 62.4 and 46.5 ps | `make clock-tree-report` |
-| Insertion per fast domain | 350 ps | `dsp_clk` 319.7 ps at SS, 233.4 ps at FF; `tone_clk` 261.3 and 179.6 ps | same |
-| Clock slew | 60 ps at TT | 47.6 ps | `clocks` |
-| Signal slew | Liberty's 320 ps | 0 pins over; worst 279.6 ps at SS, 265.9 ps at FF | `electrical` |
-| Idle standard-cell power | at most 15% of full load | 11.48% (6.275 against 54.650 mW at TT, routed netlist with its own SPEF) | `make idle-power` |
-| SLVT share | at most 28% of cells | 11.0% (9,268 of 84,065 cells, counted by cell name in the routed netlist) | r10 netlist |
-| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 50.6% placed, 53.6% routed | `scripts/check_floorplan.py`, `goals` |
-| Static IR drop | at most 2% per rail | VDD 1.48%, VSS 1.64% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
+| Setup at SS 0.63 V 100 C, 5% OCV | >= 0 in every mode | +6.4 ps (func and capture, `data_in[17]` to `data_entry[16]`), +278.4 ps (shift) | `slack` |
+| Hold at SS and FF | >= 0 in every mode | +5.6 ps at FF, +26.7 ps at SS | `slack` |
+| Skew per fast domain, func and capture | 80 ps | `dsp_clk` 57.7 ps at SS, 53.9 ps at FF; `tone_clk` 73.4 and 73.5 ps | `make clock-tree-report` |
+| Insertion per fast domain | 350 ps | `dsp_clk` 315.7 ps at SS, 222.8 ps at FF; `tone_clk` 278.4 and 198.8 ps | same |
+| Clock slew | 60 ps at TT | 42.4 ps | `clocks` |
+| Signal slew | Liberty's 320 ps | 0 pins over; worst 253.6 ps at SS, 263.5 ps at FF | `electrical` |
+| Idle standard-cell power | at most 15% of full load | 11.47% (6.259 against 54.556 mW at TT, routed netlist with its own SPEF) | `make idle-power` |
+| SLVT share | at most 28% of cells | 10.6% (8,993 of 84,864 cells, counted by cell name in the routed netlist) | r16 netlist |
+| Utilization, aspect, outline | 53%, 3:2, die at most 30,360 um2 | core 210.76 x 140.40 um (1.501), die 30,354 um2; 51.0% placed, 53.9% routed | `scripts/check_floorplan.py`, `goals` |
+| Static IR drop | at most 2% per rail | VDD 1.49%, VSS 1.83% at 79.1 mW with 1.5 mW a macro (estimate: typical-only macro view) | `ir` |
 | DRC | no class beyond a stock block's | 0 on 66 of 330 windows | `drc` |
 | Signals on M1 to M7 | M7 | met | `routing` |
-| Size | the plan's measured size by unit | 80,326 synthesized, 84,065 after routing | `size`, plan section Sizing parameter |
+| Size | the plan's measured size by unit | 81,219 synthesized, 84,864 after routing | `size`, plan section Sizing parameter |
 
-The other sign-off checks of run r10 passed as well: lock, design, bench (12 runs,
-24 cases), coverage (99.7% of lines, 98.9% of branches), mutants (26 of 30 and 19 of
-20), structure, crossings, equiv, rtl, gatesim (24 of 24), placement, macros, grid,
-parasitics, corners, power, constrained, sdc, exceptions, lvs (traced pins, as the kit
-has no LVS deck) and goals. The project's checks on the same database passed: the
-floorplan check, scan flush through all eight chains (7,706 flops), the controller
-simulation on the routed and the synthesized netlist, the four-state reset run,
-the macro collision test, the clock-tree report, the idle-power ratio and the load
-check of every hand-off view.
+The other sign-off checks of run r16 passed as well: lock, design, bench (12 runs, 35 cases),
+coverage (99.7% of lines, 98.9% of branches), mutants (29 of 30 and 19 of 20), structure,
+crossings, equiv, rtl, gatesim (24 of 24), placement, macros, grid, parasitics, corners, power,
+constrained, sdc, exceptions, clocks, electrical, routing, lvs (traced pins, as the kit has no LVS
+deck) and goals. The project's checks of 1.1 on the same database passed: the floorplan check, scan
+flush through all eight chains (7,723 flops), the controller simulation on the routed and the
+synthesized netlist, the four-state reset run of the patched RTL, the macro collision test, the
+clock-tree report, the idle-power ratio and the load check of every hand-off view.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface notes, plan (with the measured size by unit) and review
-  table in `doc/`; a third review of the blind acquisition and the AGC step (T1 to
-  T11) is entered with what the reference model showed, and the cases it asked for
-  (T4, T7, T8, T10, T11) run in the bench and the model check.
-- Reference model with property checks, generated cases, full RTL at
-  `UPDATE_SAMPLES` = 1, self-checking testbench (12 runs of 24 cases, each compared
-  cycle by cycle with the reference model).
-- MIMO acquisition: the blind start locks all 100 random channels, every run of the
-  45 and 90 degree channels and every S5 seed below 1% decision errors after the
-  stated 576 words (reference model check). The AGC recovers from a zero gain at
-  every `agc_shift`.
-- Outline at the locked goal: die 30,354 um2 (at most 30,360), core 210.76 x
-  140.40 um.
-- Clock insertion, skew and slew in both fast domains at both corners, routed:
-  clock roots placed by script, a buffer after the dsp select, ICGx4 gates, late
-  leaves retapped, wide leaves split, branches balanced to the latest.
-- Setup and hold in every mode and corner, shift included; signal slew, after the
-  ECO stage mends nets over 270 ps on the routed extraction; IR drop and DRC.
-- One uninterrupted `make signoff` from an empty `build/` with SIGNOFF PASS and
-  every project check passing (run r10), and `--release` passing on its database.
-- Hand-off: views written and each loaded in a fresh session (`make views`,
-  `make views-check`), the controller table on both netlists, and
-  `doc/integration.rst` with the measured clock, supply and chain figures of r10.
-
-Open:
-- Release 1.1 is not signed off: run r16 had not ended when this commit was made (row
-  `release_1_1`). An early read of its first ECO pass passed routing, with the `scan_clk`
-  trunks at the least width, and failed hold at FF by 12.4 ps into the tone ring macros,
-  which its second pass was repairing. The sign-off of r16's final database, its views and
-  the project's own checks on it have not run. The first full sign-off of 1.1 must run with
-  `SIGNOFF_FLAGS=--record`, since `runs/signoff.csv` has no row for `shrx_1_1` yet.
-- Reproducibility (`rebuild` in `signoff/pending`): release 1.0.1 is not signed off.
-  Runs r13 (commit 36f2ed5) and r15 (commit 333bc8b), each one `make signoff` of the
-  release from an empty `build/`, ran every step, passed 27 sign-off items, every project
-  check and every view, and failed `routing` on signal wires 64 nm from a `scan_clk`
-  trunk on M6, where the kit asks 72 nm beside a wire that wide (one fault in r13, four in
-  r15, all where the trunks leave their buffers at the north pin). The router's own check
-  does not flag them. The trunks now have the least width, which run r16 of release 1.1
-  carries; release 1.0.1 has not been run with it.
+- Specification, interface notes, plan (with the measured size by unit) and review table in
+  `doc/`, stating release 1.1; the third review of the blind acquisition and the AGC step (T1 to
+  T11) is entered with what the reference model showed.
+- Reference model with property checks, generated cases, full RTL at `UPDATE_SAMPLES` = 1, and a
+  self-checking testbench (release 1.1: 12 runs of 35 cases, each compared cycle by cycle with the
+  reference model or, for `tone_rings_test_mode`, between two runs of one sequence).
+- Release 1.1's five function changes (MIMO update rounding, the gain loop's dead band, and the
+  three mends at a tone reset, after a dsp reset and under idle gating), each with the cases that
+  failed without it.
+- Outline at the locked goal: die 30,354 um2 (at most 30,360), core 210.76 x 140.40 um.
+- Clock insertion, skew and slew in both fast domains at both corners, routed; setup and hold in
+  every mode and corner, shift included; signal slew, IR drop and DRC (run r16).
+- Sign-off of release 1.1 (run r16, SIGNOFF PASS) and of release 1.0 (run r10, SIGNOFF PASS and
+  `--release`).
+- Hand-off: views written and each loaded in a fresh session (`make views`, `make views-check`),
+  and `doc/integration.rst` with the measured clock, supply and chain figures of r16.
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- Reference-model misses of the third review: acquisition after exactly 576 words in
-  3 of 500 startups (`acquisition_time`), gain swing with the least AGC step
-  (`agc_gain_swing`), update rounding bias (`mimo_update_bias`), and acquisition at
-  the two ends of the stated level window (`level_window`, model check T4). Each
-  needs an RTL or specification change, which would reopen the RTL freeze.
-- Five mutants survive the mutants check (`mutant_survivors`); RTL assertions catch
-  each in the bench's own RTL simulation, but the mutants check simulates a
-  flattened netlist without assertions, and none of them reaches a port.
+- Reproducibility (`rebuild`): release 1.0.1 is not signed off. Runs r13 and r15 failed `routing`
+  on M6 spacing beside the `scan_clk` trunks, which now have the least width (r16 routed clean with
+  it); `make signoff-release` has not run since. Run r16 itself is not one uninterrupted `make
+  signoff`: it resumed at its second ECO pass after the end of a working session, and took the
+  skew stage on the same build. No run of c3fa682 from an empty `build/` has been made.
+- Reference-model misses of the third review: acquisition after exactly 576 words in 3 of 500
+  startups (`acquisition_time`), gain swing with the least AGC step over some noise sequences
+  (`agc_gain_swing`), and acquisition at the two ends of the stated level window
+  (`level_window`, model check T4).
+- Two mutants of release 1.1 survive (`mutant_survivors`): a bit of the marker constant that no
+  output carries, and branch gates that never close, which changes idle power only.
 
-Noted, not failing: in r10, hold at FF is met by 0.8 ps on a path into a macro, whose
-view is typical only (the ECO of release 1.0.1 aims higher: +6.3 ps in r15, see below), and
-the sign-off DRC deck covers 66 of the die's 330 windows.
+Noted, not failing: setup at SS is met by 6.4 ps on an input port path and hold at FF by 5.6 ps
+(the ECO aims at 10 and 5 ps on its own extraction); paths into the macros are estimates, since
+their view is typical only; the sign-off DRC deck covers 66 of the die's 330 windows.
 
 ## RTL freeze
 
@@ -116,7 +91,7 @@ MIMO start (53 of 100 random channels above 1% without the blind phase) and the 
 step that rounds to zero at large `agc_shift`. Synthesis of the assertion-only
 changes of that commit is unchanged.
 
-## Release 1.1 (laid out by run r16, not yet signed off)
+## Release 1.1 (signed off by run r16)
 
 Release 1.1 changes the function in five places, each stated in the specification beside
 what release 1.0 does:
@@ -138,55 +113,42 @@ in `build/eco1/`. Each of the last three changes has a model patch, a bench case
 on the RTL without its mend and passes with it (`tone_reset_slot`, `tone_reset_collision`,
 `first_word`, `null_count_stop`), and a requirement in the case generator that checks the
 expected behaviour itself. The bench case `tone_rings_test_mode` checks that the tone rings are
-not written in test mode. It leaves test mode without a reset, twice with different tone words
-in the shift, and the outputs afterwards must match. It fails when the write enable ignores
-`test_mode`. Its shift inputs change 400 ps after each rise of `scan_clk`, inside the shift
-budgets, and the tone word left on `tone_in` after the last rise differs between the runs, so
-the case also fails when the tone branch shifts on the falling edge of `scan_clk`. The whole
-bench of the copy passes (12 runs, 35 cases), as do the unit checks of the rounding and the
-dead band with their six wrong copies (`make eco1-unit`) and the four-state reset run of the
-patched RTL (`make eco1-four-state`).
+not written in test mode and that the tone branch shifts on the rising edge of `scan_clk`. It
+leaves test mode without a reset, outside the tester's rule, twice with different tone words in
+the shift, and the outputs afterwards must match. The whole bench of the copy passes (12 runs,
+35 cases), as do the unit checks of the rounding and the dead band with their six wrong copies
+(`make eco1-unit`) and the four-state reset run of the patched RTL (`make eco1-four-state`).
 
 Release 1.1 is laid out by the whole flow from the patched copy: `make signoff` builds the
 copy, runs the flow on its RTL, and judges the result with `signoff/shrx_1_1.toml`, the
-project's own checks of 1.1 (`make own-checks-1-1`) and the views' load test. The functional
-ECO that made 1.1 from release 1.0's routed database (`eco/eco1_stage.mk`,
-`eco/eco1_signoff.mk`, the `eco/eco1_*` scripts and `signoff/shrx_eco1.toml`) is no longer
-part of the build or of CI. It stays in the tree and runs at commit 2ef25c3, before the
-three mends (`make eco1-stage ECO1_RELEASED=...`; record `runs/eco1_stage_r15.rst`, where its
-repair left -17.2 ps of setup on the new paths).
+project's own checks of 1.1 (`make own-checks-1-1`) and the views' load test. After the second
+ECO pass a skew stage (`flow/eco_skew.tcl`) swaps the buffers that drive each clock's earliest
+sinks to a higher threshold voltage of the same footprint, until the sinks behind the gates
+spread over at most 75 ps at SS. The functional ECO that made 1.1 from release 1.0's routed
+database (`eco/eco1_stage.mk`, `eco/eco1_signoff.mk`, the `eco/eco1_*` scripts and
+`signoff/shrx_eco1.toml`) is no longer part of the build or of CI. It stays in the tree and runs
+at commit 2ef25c3, before the three mends (`make eco1-stage ECO1_RELEASED=...`; record
+`runs/eco1_stage_r15.rst`).
 
-Run r16 (record `runs/r16_release_run.rst`) is the first `make signoff` of release 1.1,
-from a clean clone of commit 3465fd5 with an empty `build/`; the bench of commit 4d72432,
-which adds the four cases, was pulled into the clone before its sign-off step. It had not
-ended when this commit was made:
-
-- Synthesis gave 81,235 cells, global routing had no overflow, detailed routing ended at 0
-  violations, and the first ECO pass (10 clock buffers moved out of macro channels, 15 slew
-  nets, 14 hold buffers) rerouted every signal net clean on its first try.
-- Early read: the first pass's database, taken through the final steps and GDS in a folder
-  of its own and judged with `signoff/shrx_1_1.toml`, passed 27 items, routing
-  among them, and failed `slack` (hold at FF -12.4 ps into `u_ring_b`'s write data, 40
-  endpoints, after the first pass moved six of the tone tree's buffers out of the macro
-  channels) and `record` (no row for `shrx_1_1` in `runs/signoff.csv`, which only a full run
-  with `--record` writes). Setup at SS was +2.1 ps on an input port path, clock slew 42.3 ps,
-  IR drop 1.83%, 79.05 mW. Its bench, mutants and coverage ran on the copy of 3465fd5, without
-  the four new cases; two new mutants survived in the tone rings' write enable (row
-  `mutant_survivors`).
-- The second ECO pass read that hold miss on its own extraction (-12.37 ps), inserted 99
-  hold buffers (+5.14 ps on that extraction) and was routing when this commit was made. The
-  flow now keeps each pass's database (commit 8cb40d1), so `make signoff` on r16's build
-  resumes at the second pass.
+Run r16 began as `make signoff` of commit 3465fd5 in a clean clone with an empty `build/`. The
+end of a working session stopped it in its second ECO pass; `make signoff` at e62cedc, whose
+flow keeps each pass's database, resumed it there. Its sign-off passed, but the project's clock
+tree report showed `tone_clk`'s sinks 94.6 ps apart at SS (83.4 ps at FF), since the first ECO
+pass had moved six of the tone tree's buffers out of the macro channels. The skew stage (commit
+c3fa682) took that to 73.4 ps in four swaps with no wire changed, and `make signoff` of c3fa682
+on the same build reran the skew stage, the final steps, GDS, views, the sign-off and the own
+checks; the second pass's database was renamed by hand to the name that commit gives it.
+Synthesis gave 81,219 cells, global routing had no overflow and detailed routing and both ECO
+reroutes ended at 0 violations. Against release 1.0.1's run r15, setup at SS went from +10.3 to
++6.4 ps and hold at FF from +6.3 to +5.6 ps, and the routing faults at the `scan_clk` trunks are
+gone.
 
 Other work on release 1.1 that stands as before: model check T9 passes in 1.1's model
 (off-diagonal mean +0.6, 1.0: -22.0) and T5 passes on its noise sequence (2.5% at full
 scale, 1.0: 10.7%), but over 40 noise sequences 5 exceed 5% at `agc_shift` 12 (row
-`agc_gain_swing`); T1 and T4 still fail with the thresholds unchanged. Mutants on the patched
-RTL before the three mends: 26 of 30 and 19 of 20 caught, the five survivors of 1.0;
-coverage 99.67% of lines and 98.94% of branches. `make ci` runs the copy's lock, design and
-bench, the unit checks, the case check and the four-state run of the patched RTL
-(`make eco1-ci`); it passed in a clean clone of commit 4d72432 with an empty HOME in 48
-minutes, beside run r16. Mutants and coverage of the patched RTL are left to `make signoff`.
+`agc_gain_swing`); T1 and T4 still fail with the thresholds unchanged. `make ci` runs the copy's
+lock, design and bench, the unit checks, the case check and the four-state run of the patched RTL
+(`make eco1-ci`). Mutants and coverage of the patched RTL are left to `make signoff`.
 
 ## Release 1.0.1 (not signed off)
 
@@ -240,12 +202,11 @@ holds for `make signoff-release` too, which has not been run with it.
 Release 1.0 is commit 0df65f3, whose design, flow, constraints and scripts are those of
 commit 53fea65 (RTL of 510611d); its figures come from run r10 alone.
 `signoff run signoff/shrx.toml --release` passed on the routed database of run r10
-(SIGNOFF PASS, 29 checks passed, recorded in `runs/r10_clean_run.rst`). The five rows of
-the project's own listed above stand open in `signoff/pending` and are the known
-limitations of version 1.0 (the reference-model misses T1, T4, T5 and T9, and five
-mutants that the bench does not catch). The release contains the RTL, the flow that
-rebuilds the block with `make signoff`, the hand-off views that `make views` writes and
-the integration notes.
+(SIGNOFF PASS, 29 checks passed, recorded in `runs/r10_clean_run.rst`). Its known limitations are the
+reference-model misses T1, T4, T5 and T9 and five mutants that its bench does not catch (4, 11,
+14, 20 and 93). Release 1.1 mends T9 and catches three of those mutants; the rest stand in
+`signoff/pending`. The release contains the RTL, the flow that rebuilt the block with `make
+signoff` at that commit, the hand-off views that `make views` writes and the integration notes.
 
 A clean rebuild of release 1.0 did not repeat r10. A fresh clone of 0df65f3 with an empty
 `build/`, on another machine of the same kind with the flow's 8 cores, matched r10 through
@@ -274,7 +235,7 @@ and Python 3.
 |---|---|
 | `make ci` | the checks of every landing (this is the test command) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
-| `make model-check` | property checks of the reference model (T1, T4, T5 and T9 fail, as listed) |
+| `make model-check` | property checks of release 1.0's reference model (T1, T4, T5 and T9 fail; 1.1 mends T9, the others are listed) |
 | `make bench` | lock, design and bench through `signoff` |
 | `make place`, `make gds` | the flow into `build/flow/`, to placement or to GDS |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the mode SDCs in `build/views/` |
