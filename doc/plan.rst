@@ -508,7 +508,11 @@ in the 45 ps of the step stage (run r10's step registers had 45.4 ps of slack).
 The tone rings' enable stays a register because the reset pin asserts
 asynchronously. Taken from the synchronized reset directly, the enable would fall
 at an arbitrary point before a tone edge, and the macros' write at that edge
-would see an enable that changes inside its setup window. The data rings keep
+would see an enable that changes inside its setup window. As a register, the
+enable lets the assertion reach the macros only in the tone cycle after a
+release, in which the release itself enables the fill's first write. There an
+assertion can spoil only that marker write to slot 0, which the next fill rewrites
+before the dsp side reads the rings again. The data rings keep
 their constant enable. Their reader is the dsp domain itself, which reads only
 markers while it is in reset, and its fill rewrites every slot before a read uses
 one.

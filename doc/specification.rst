@@ -942,10 +942,12 @@ the dsp reset is asserted. Their reader is the dsp domain itself, which reads
 markers while it is in reset. The tone rings are not written while the synchronized
 tone reset is asserted, so the tone reads that the dsp domain issues before it
 stops reading (see Rings and alignment) still find the words written before the
-reset. The tone write enable is a register, so that the asynchronous assertion
-never reaches the macros' enables. At the tone edge at which the assertion arrives
-it still enables the write of the word accepted before it, and the fill's first
-write (slot 0) is enabled from the release.
+reset. The tone write enable is a register, so the asynchronous assertion reaches
+the macros' enables only in the tone cycle after a release, in which the release
+itself enables the fill's first write. There it can spoil only that marker write to
+slot 0, which the next fill rewrites before the dsp side reads the rings again. At
+the tone edge at which an assertion arrives, the enable still allows the write of
+the word accepted before it.
 
 In release 1.0 the tone rings are written in every cycle, like the data rings, so
 slot 0 is written with markers while the tone reset is asserted. A read of slot 0
