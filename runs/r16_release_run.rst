@@ -67,6 +67,13 @@ Sign-off
              wire_length_um=5.0049e+05 power_mw=79.059 period_ns=1 setup_slack_ns=0.006432 hold_slack_ns=0.005608 ...
     SIGNOFF PASS shrx_1_1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars were then run on the same database into a folder of their own, at commit
+21c3a16 (documents only since c3fa682), ``signoff run signoff/shrx_1_1.toml --release --out
+build/signoff/shrx_1_1_release -j 4``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS shrx_1_1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks of 1.1 passed on the same database: floorplan check, scan flush through
 all eight chains (7,723 flops), the controller simulation on the routed and synthesized netlists,
 the four-state run, the macro collision test, the clock-tree report (``CLOCK TREE PASS``), idle

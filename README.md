@@ -15,8 +15,10 @@ patched sources of 1.1 by the whole flow (`make signoff`) and ended with SIGNOFF
 `signoff/shrx_1_1.toml`, with every project check of 1.1 and the load test of every hand-off view
 passing on the same routed database. The figures below come from its last step, `make signoff
 SIGNOFF_FLAGS=--record` of commit c3fa682 on r16's build (see Release 1.1 for how the run was
-resumed). Release 1.0 stays signed off by run r10 (commit 53fea65). Release 1.0.1, the rebuild of
-1.0 with the flow's fixes, is not signed off. The open rows stand in `signoff/pending`.
+resumed). The release bars of 1.1 (`signoff run signoff/shrx_1_1.toml --release`, the record
+check included) passed on the same database as well, with 29 checks. Release 1.0 stays signed
+off by run r10 (commit 53fea65). Release 1.0.1, the rebuild of 1.0 with the flow's fixes, is not
+signed off. The open rows stand in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -61,8 +63,8 @@ Closed:
 - Outline at the locked goal: die 30,354 um2 (at most 30,360), core 210.76 x 140.40 um.
 - Clock insertion, skew and slew in both fast domains at both corners, routed; setup and hold in
   every mode and corner, shift included; signal slew, IR drop and DRC (run r16).
-- Sign-off of release 1.1 (run r16, SIGNOFF PASS) and of release 1.0 (run r10, SIGNOFF PASS and
-  `--release`).
+- Sign-off of release 1.1 (run r16) and of release 1.0 (run r10), each with SIGNOFF PASS and
+  `--release`.
 - Hand-off: views written and each loaded in a fresh session (`make views`, `make views-check`),
   and `doc/integration.rst` with the measured clock, supply and chain figures of r16.
 
