@@ -155,5 +155,6 @@ What is not done
 - Release 1.0.1 (``make signoff-release``) has not run with the narrow ``scan_clk`` trunks.
 - The run is not one uninterrupted ``make signoff``: it resumed after the end of a session at the
   second ECO pass, and the skew stage came in on the same build with one database renamed by hand.
-  A clean run of c3fa682 from an empty ``build/`` has not been made.
+  Run r17, ``make signoff`` of 21c3a16 (the flow of c3fa682) from an empty ``build/``, repeated
+  this run's stage figures through the skew stage and was cut off before its sign-off step.
 - The DRC deck ran on 66 of the die's 330 windows, as signoff draws them.

@@ -71,9 +71,13 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reproducibility (`rebuild`): release 1.0.1 is not signed off. Runs r13 and r15 failed `routing`
   on M6 spacing beside the `scan_clk` trunks, which now have the least width (r16 routed clean with
-  it); `make signoff-release` has not run since. Run r16 itself is not one uninterrupted `make
+  it); `make signoff-release` has not finished since (its last try ran out of memory in detailed
+  routing beside run r17's router). Run r16 itself is not one uninterrupted `make
   signoff`: it resumed at its second ECO pass after the end of a working session, and took the
-  skew stage on the same build. No run of c3fa682 from an empty `build/` has been made.
+  skew stage on the same build. Run r17 (`runs/r17_clean_run.rst`), `make signoff` of 21c3a16
+  from an empty `build/`, repeated r16's figures at every stage through the skew stage and was cut
+  off by the end of a working session before its sign-off step, so it has given no verdict yet.
+  One detailed route takes 25 to 30 GB, so only one run at a time can route on this machine.
 - Reference-model misses of the third review: acquisition after exactly 576 words in 3 of 500
   startups (`acquisition_time`), gain swing with the least AGC step over some noise sequences
   (`agc_gain_swing`), and acquisition at the two ends of the stated level window
