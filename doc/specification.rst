@@ -656,8 +656,10 @@ level given below. A larger ``UPDATE_SAMPLES`` makes the blind step larger, so i
 needs a larger ``s_b``. The settings of the testbench cases (``mimo_shift`` 7,
 ``blind_step`` 4, ``start_words`` 1) meet both rules only at ``UPDATE_SAMPLES`` 1. At
 2 and 3 they need ``blind_step`` 3 and ``start_words`` 2, and at 4 ``blind_step`` 2
-and ``start_words`` 4. The reset values (12, 4, 32) meet both rules at every
-``UPDATE_SAMPLES``.
+and ``start_words`` 4. With a tone turning by 0.1 degree per sample, some startups at
+``UPDATE_SAMPLES`` 3 settle with an output at a mixed point at these settings;
+``blind_step`` 2 and ``start_words`` 4 acquire there. The reset values (12, 4, 32)
+meet both rules at every ``UPDATE_SAMPLES``.
 
 With both rules met, the decision errors are intended to stay below 1% in every
 250-word window from ``512 * start_words + 64`` ok words after a reset, and from
@@ -683,6 +685,9 @@ conditions:
    * - tone
      - 48 per sample, 25 dB SNR, in copy A on the 45 degree channels, split at
        random on the random channels
+   * - tone rotation
+     - 1 degree per sample, with a phase walk of 0.002 rad rms per sample;
+       ``dc_shift`` 8
    * - statistic
      - decision errors of the four outputs against the sent tributaries under the
        best signed permutation, in each 250-word window from the acquisition time
