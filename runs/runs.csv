@@ -18,4 +18,4 @@ r14_release_run,950d464,5_1_grt (stopped: GRT-0116 overflow 172 on M6 and M7 at 
 eco1_stage_r15,7953d5d (ECO stage of release 1.1 on run r15's routed database; round bits through round_carry),eco1_4_repair (repair after incremental global routing; not detail-routed),80511 in the patched synthesis (80326 released),85063 (84106 at the start),not read,-17.2 (SS func on the stage's estimate; into changed registers),-107.6,+6.2 (FF; +12.3 into the ring macros),0,not routed,210.76 x 140.40 (die 30354 um2)
 r15_release_run,333bc8b,sign-off (SIGNOFF FAIL on routing: four M6 spacing faults beside the scan_clk trunks; 27 items passed),80326,84090,53.6 (routed),+10.3 (SS func and capture; sign-off slack),0,+6.3 (FF; sign-off slack),0,0 router; 4 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)
 r16_release_run,3465fd5 resumed at e62cedc; skew stage and final steps of c3fa682 (release 1.1 by the whole flow),sign-off (SIGNOFF PASS shrx_1_1: 28 items; every project check and view passed; tone_clk skew 73.4 ps after the skew stage),81219,84864,53.9 (routed),+6.4 (SS func and capture; sign-off slack),0,+5.6 (FF; sign-off slack),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)
-r17_clean_run,21c3a16 (the flow of c3fa682; make signoff from an empty build),6_final (cut off by the end of the session before the sign-off step; final DEF and routed netlist equal to r16's byte for byte; no verdict),81219,84864,53.9 (routed; same DEF as r16),+8.35 (ECO pass 2 view before repair; not signed off),not read,+5.50 (ECO pass 2 view after repair; not signed off),0,0 router; no sign-off,210.76 x 140.40 (die 30354 um2)
+r17_clean_run,21c3a16 (the flow of c3fa682; make signoff from an empty build in two sittings),sign-off (SIGNOFF PASS shrx_1_1: 29 passed; every project check and view passed; final DEF and routed netlist equal to r16's byte for byte),81219,84864,53.9 (routed; same DEF as r16),+6.4 (SS func and capture; sign-off slack),0,+5.6 (FF; sign-off slack),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)

@@ -16,7 +16,11 @@ patched sources of 1.1 by the whole flow (`make signoff`) and ended with SIGNOFF
 passing on the same routed database. The figures below come from its last step, `make signoff
 SIGNOFF_FLAGS=--record` of commit c3fa682 on r16's build (see Release 1.1 for how the run was
 resumed). The release bars of 1.1 (`signoff run signoff/shrx_1_1.toml --release`, the record
-check included) passed on the same database as well, with 29 checks. Release 1.0 stays signed
+check included) passed on the same database as well, with 29 checks. Run r17
+(`runs/r17_clean_run.rst`), one `make signoff` of commit 21c3a16 from an empty `build/` (stopped
+once by the end of a working session after the GDS and started again on the same build), gave
+SIGNOFF PASS of `signoff/shrx_1_1.toml` too, every project check and view, r16's sign-off figures and
+r16's final DEF, routed netlist and views byte for byte. Release 1.0 stays signed
 off by run r10 (commit 53fea65). Release 1.0.1, the rebuild of 1.0 with the flow's fixes, is not
 signed off. The open rows stand in `signoff/pending`.
 
@@ -65,19 +69,18 @@ Closed:
   every mode and corner, shift included; signal slew, IR drop and DRC (run r16).
 - Sign-off of release 1.1 (run r16) and of release 1.0 (run r10), each with SIGNOFF PASS and
   `--release`.
+- Release 1.1 rebuilt from committed files: run r17, `make signoff` from an empty `build/`, repeated
+  r16's layout, views and verdict (the release bars were run on r16's database only).
 - Hand-off: views written and each loaded in a fresh session (`make views`, `make views-check`),
   and `doc/integration.rst` with the measured clock, supply and chain figures of r16.
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reproducibility (`rebuild`): release 1.0.1 is not signed off. Runs r13 and r15 failed `routing`
-  on M6 spacing beside the `scan_clk` trunks, which now have the least width (r16 routed clean with
-  it); `make signoff-release` has not finished since (its last try ran out of memory in detailed
-  routing beside run r17's router). Run r16 itself is not one uninterrupted `make
-  signoff`: it resumed at its second ECO pass after the end of a working session, and took the
-  skew stage on the same build. Run r17 (`runs/r17_clean_run.rst`), `make signoff` of 21c3a16
-  from an empty `build/`, repeated r16's figures at every stage through the skew stage and was cut
-  off by the end of a working session before its sign-off step, so it has given no verdict yet.
-  One detailed route takes 25 to 30 GB, so only one run at a time can route on this machine.
+  on M6 spacing beside the `scan_clk` trunks, which now have the least width (r16 and r17 routed
+  clean with it); `make signoff-release` has not finished since (one try ran out of memory in
+  detailed routing beside run r17's router; the next was started again at detailed routing while
+  r17 ran its sign-off step). One detailed route takes 25 to 30 GB, so only one run at a time can
+  route on this machine.
 - Reference-model misses of the third review: acquisition after exactly 576 words in 3 of 500
   startups (`acquisition_time`), gain swing with the least AGC step over some noise sequences
   (`agc_gain_swing`), and acquisition at the two ends of the stated level window
