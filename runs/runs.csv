@@ -19,3 +19,4 @@ eco1_stage_r15,7953d5d (ECO stage of release 1.1 on run r15's routed database; r
 r15_release_run,333bc8b,sign-off (SIGNOFF FAIL on routing: four M6 spacing faults beside the scan_clk trunks; 27 items passed),80326,84090,53.6 (routed),+10.3 (SS func and capture; sign-off slack),0,+6.3 (FF; sign-off slack),0,0 router; 4 sign-off rule (Metal_Spacing/M6),210.76 x 140.40 (die 30354 um2)
 r16_release_run,3465fd5 resumed at e62cedc; skew stage and final steps of c3fa682 (release 1.1 by the whole flow),sign-off (SIGNOFF PASS shrx_1_1: 28 items; every project check and view passed; tone_clk skew 73.4 ps after the skew stage),81219,84864,53.9 (routed),+6.4 (SS func and capture; sign-off slack),0,+5.6 (FF; sign-off slack),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)
 r17_clean_run,21c3a16 (the flow of c3fa682; make signoff from an empty build in two sittings),sign-off (SIGNOFF PASS shrx_1_1: 29 passed; every project check and view passed; final DEF and routed netlist equal to r16's byte for byte),81219,84864,53.9 (routed; same DEF as r16),+6.4 (SS func and capture; sign-off slack),0,+5.6 (FF; sign-off slack),0,0 router; 0 sign-off,210.76 x 140.40 (die 30354 um2)
+r18_release_run,193149b (release 1.0.1; make signoff-release from an empty build in three sittings; sign-off steps by hand side by side),sign-off (SIGNOFF FAIL on routing: one M6 spacing fault beside the tone_clk trunk; 28 items passed; every project check and view passed),80326,84108,53.6 (routed),+11.8 (SS func and capture; sign-off slack),0,+5.2 (FF; sign-off slack),0,1 sign-off (M6 spacing),210.76 x 140.40 (die 30354 um2)

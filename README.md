@@ -22,7 +22,8 @@ once by the end of a working session after the GDS and started again on the same
 SIGNOFF PASS of `signoff/shrx_1_1.toml` too, every project check and view, r16's sign-off figures and
 r16's final DEF, routed netlist and views byte for byte. Release 1.0 stays signed
 off by run r10 (commit 53fea65). Release 1.0.1, the rebuild of 1.0 with the flow's fixes, is not
-signed off. The open rows stand in `signoff/pending`.
+signed off (run r18: one M6 spacing fault beside the `tone_clk` trunk). The open rows stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -76,10 +77,11 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure and cause):
 - Reproducibility (`rebuild`): release 1.0.1 is not signed off. Runs r13 and r15 failed `routing`
-  on M6 spacing beside the `scan_clk` trunks, which now have the least width (r16 and r17 routed
-  clean with it); `make signoff-release` has not finished since (one try ran out of memory in
-  detailed routing beside run r17's router; the next was started again at detailed routing while
-  r17 ran its sign-off step). One detailed route takes 25 to 30 GB, so only one run at a time can
+  on M6 spacing beside the `scan_clk` trunks, which now have the least width. Run r18
+  (`runs/r18_release_run.rst`), `make signoff-release` from an empty `build/` in three sittings,
+  routed clean there and failed `routing` on one M6 spacing fault beside the `tone_clk` trunk
+  near its root buffer; its other 28 checks, every project check and every view passed (setup
+  +11.8 ps, hold +5.2 ps). One detailed route takes 25 to 30 GB, so only one run at a time can
   route on this machine.
 - Reference-model misses of the third review: acquisition after exactly 576 words in 3 of 500
   startups (`acquisition_time`), gain swing with the least AGC step over some noise sequences
@@ -163,7 +165,7 @@ lock, design and bench, the unit checks, the case check and the four-state run o
 
 Release 1.0.1 makes the rebuild of the block repeatable and gives its margins room. What the
 flow has gained since release 1.0 (records `runs/r11_release_run.rst` to
-`runs/r15_release_run.rst`):
+`runs/r15_release_run.rst`; the latest rebuild is run r18, `runs/r18_release_run.rst`):
 
 - Where two builds part: on one machine, builds of the same inputs gave byte-identical
   databases through synthesis, floorplan and placement (r15's placement equals r14's, and
